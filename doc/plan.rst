@@ -1,0 +1,815 @@
+=======================
+Vinca-RSM Specification
+=======================
+
+Vinca-RSM holds the BVH traversal stacks of one ray-tracing unit. Every shader core of a
+64-core GPU has one such unit with up to 256 rays in flight, and each ray needs a stack of the
+BVH nodes that it still has to visit. The traversal pipeline pushes nodes onto these stacks and
+pops them back at up to eight operations a cycle. A stack that grows past its on-chip depth
+spills its oldest entries to the L1 over AXI and gets them back when the ray pops down to them.
+
+The block is built as two hardened levels. Four identical stack slices (``rsm_slice``,
+instances ``u_slice0`` to ``u_slice3``) sit on the switched supply VDD_RT. The always-on top
+(``rsm_top``) on VDD_AON contains the spill engine with its AXI4 master, the APB registers, the
+power sequencer and the isolation clamps. Ray ``r`` lives in slice ``r mod 4``, slot
+``r div 4``. The ports, the registers and the outcome of every collision of requests are
+specified in *Vinca-RSM Interface*.
+
+=================== ======= ====================================================================
+Parameter           Value   Meaning
+=================== ======= ====================================================================
+``SLOTS``           64      ray slots per slice (48 to 64 allowed, set after the first synthesis)
+``DEPTH``           16      on-chip stack depth, ``4 * floor(256 / SLOTS)``
+``ROWS``            4       rows of a slot in each bank, ``DEPTH / 4``
+``MAX_BLOCKS``      16      largest number of spilled blocks of a slot
+``RQ_DEPTH``        16      replay queue entries of a slice
+``SPILL_BUF``       2       spill buffer blocks of a slice
+``SPILL_RX``        2       top receive entries for one slice's spill channel
+``FILL_REQ_RX``     2       top receive entries for one slice's refill requests
+``FILL_RSP_RX``     2       slice receive entries for refill responses
+=================== ======= ====================================================================
+
+
+Function
+========
+
+Entries, banks and blocks
+-------------------------
+
+An entry is 64 bits, with the node offset in bits 31:0 and the FP32 entry distance in bits
+63:32. Each slice stores its stacks in four banks of ``fakeram_256x64`` (256 words of 64 bits,
+single port). Stack position ``p`` (0 to ``DEPTH - 1``) of slot ``n`` is held in bank
+``p mod 4`` at address ``n * ROWS + p div 4``. The two entries of a two-entry push therefore
+land in different banks, and a row of four positions is spread over all four banks.
+
+The stack is circular over its ``DEPTH`` positions. Its bottom moves by whole rows only, so a
+spilled or refilled block is one row read from or written to all four banks in one cycle. In a
+256-bit block the entry of bank ``k`` is at bits ``64k+63:64k``, and bits 63:0 hold the oldest
+entry of the row.
+
+Each slot has a pointer entry in flops: the top position (4 bits), the on-chip count (0 to
+``DEPTH``, 5 bits), the number of spilled blocks (0 to 16, 5 bits), a restart flag, a
+refill-pending flag and the port of the parked pop.
+
+Operations and statuses
+-----------------------
+
+Each slice has two traversal ports (0 and 1), and each port takes one operation a cycle. An
+operation is a pop, a push of one entry or a push of two entries. A push with ``first`` set
+clears the slot before it pushes, which starts a new ray in that slot. A push two writes
+``entry0`` and then ``entry1``, so ``entry1`` ends on top.
+
+A pop is answered with one of three statuses:
+
+* NODE, with the top entry, when the slot has an entry on chip or gets one back by a refill.
+* EMPTY, when the slot holds nothing on chip or in the L1.
+* RESTART, when the slot ran empty after entries were dropped, or when its refill failed. The
+  traversal pipeline then replays the ray from its own trail.
+
+Pushes have no response. The full table of operations against slot state is in *Vinca-RSM
+Interface*, section Operations.
+
+Slice pipeline
+--------------
+
+An operation accepted in cycle ``t`` moves through these stages.
+
+========= ========== ===========================================================================
+Cycle     Stage      Work
+========= ========== ===========================================================================
+t         accept     valid and ready meet, and the operands go into flops from the pins
+t+1       pointer    read the slot's pointers, apply the operation and write them back
+t+2       schedule   bank conflict check, with the winners loaded into the bank command flops
+t+3       memory     command flops drive the SRAM pins, which sample at the end of the cycle
+t+4       return     read data (218 ps clock to output, typical view) crosses to its port
+t+5       respond    ``rsp_valid`` with the popped entry
+========= ========== ===========================================================================
+
+The pointer stage is the one loop that cannot be pipelined. A slot's new pointers must reach
+the next operation on that slot in the following cycle, and port 1 sees the result of port 0
+when both name one slot. The stage therefore holds only the table read, the update and the
+forwarding. The conflict check is registered before the SRAM address, so the loop and the
+check never share a path.
+
+A pop that hits an on-chip entry without a bank conflict answers 5 cycles after its accept.
+The limit is 9 cycles, so up to four stages can be added for timing without a change to the
+ports.
+
+Ordering
+--------
+
+Bank accesses of one slot happen in the order in which their operations were accepted, and
+port 0 is older than port 1 within a cycle. An operation that loses a bank goes to the replay
+queue. A later operation of a slot that already has an entry in the replay queue goes in behind
+it, even if its banks are free. The replay queue is served oldest first and ahead of new
+operations. There is no data bypass, so a read reaches its bank only after the write of the
+same entry.
+
+Spill, drop and restart
+-----------------------
+
+A push that would take the on-chip count above ``DEPTH`` first moves the bottom row out. It
+spills the row when the spill buffer has a free entry (stored plus reserved blocks below 2) and
+the slot holds fewer than ``BLOCKS`` spilled blocks. The pointer stage reserves the spill buffer
+entry, and the row is read from all four banks into it before the push writes. The block then
+leaves on the spill channel with its slot and block index, which is the spilled count before
+the spill.
+
+Otherwise the slice drops the row. It discards the row and every spilled block of the slot,
+sets the spilled count to 0 and sets the restart flag. Pops then return the remaining entries
+as usual, and the pop that finds the slot empty answers RESTART and clears the flag. A push two
+never needs more than one row out, because ``DEPTH`` is a multiple of 4.
+
+Refill
+------
+
+A pop that finds no entry on chip while the slot has spilled blocks parks in the pointer table.
+It sets the refill-pending flag, records its port and requests block ``spilled - 1``. The slice
+holds that request while its own spill buffer still contains a block of the same slot, to avoid
+a read of the L1 before the block is written (design review, R3).
+
+The refill block is written as one row to the four banks with the highest bank priority. The
+slot's pointers become a count of 3 and ``spilled - 1``, and the parked pop is answered
+directly from the top entry of the block (bits 255:192) with NODE. A parked pop therefore takes
+no replay queue entry. A refill that returns with its error bit set answers the parked pop
+RESTART and clears the slot (count, spilled blocks and restart flag all 0).
+
+The traversal pipeline sends no operation for a ray while a pop of that ray is outstanding. If
+it does and the pop is parked, the operation is held unapplied in the replay queue. After the
+refill has been written, the held operations of that slot are applied in the order in which
+they were accepted. Other slots are not affected, but the held entries reduce the credits of
+that slice until they drain.
+
+Credits for ready
+-----------------
+
+``req_ready`` is a flop output and is the same on both ports of a slice. It is 1 in a cycle
+only if all of these held in the cycle before:
+
+* the slice is out of reset and ``cfg_enable`` is 1,
+* ``Q + A + P + S + 2 <= RQ_DEPTH``, where ``Q`` is the number of replay queue entries and
+  ``A``, ``P`` and ``S`` are the operations in the accept, pointer and schedule stages,
+* ``R + F + 2 <= RSP_DEPTH``, where ``R`` is the number of responses held in the response
+  buffer and ``F`` is the number of pops in flight, parked and held pops included.
+
+The two extra entries cover the operations that can be accepted in the cycle in which the count
+is taken. An operation in the schedule stage can still lose its bank, which is why it is
+counted (design review, case 3). With six operations in those three stages, the replay queue admits new
+work while it holds up to 8 entries. ``RSP_DEPTH`` is set by the slice RTL and entered in section Slice
+micro-architecture.
+
+Registered slice boundary
+-------------------------
+
+Every slice output comes from a flop, and every slice input goes into a flop, with at most a
+clamp and buffers between them in the top. No combinational path crosses the boundary. A
+valid/ready handshake cannot work across it, because a registered ready arrives one cycle after
+the sender has already used it (design review, case 4). The three channels between a slice and
+the engine therefore use credits.
+
+=============== ================ ========= ===========================================
+Channel         Direction        Entries   Credit returned by
+=============== ================ ========= ===========================================
+spill           slice to top     2         ``spill_credit`` pulse from the top
+refill request  slice to top     2         ``fill_req_credit`` pulse from the top
+refill response top to slice     2         ``fill_rsp_credit`` pulse from the slice
+=============== ================ ========= ===========================================
+
+The sender starts with the receiver's entry count after reset, spends one credit for each
+transfer and gains one for each one-cycle credit pulse. The receiver sends a pulse when it frees
+an entry. Both ends of a channel are reset together. The slice reset from the sequencer also
+clears the top's receive entries and credit counters for that slice, because the top uses the
+same reset signal on its always-on side.
+
+The traversal ports are not part of this boundary. ``trv_rspP_ready`` may drive the load enable
+of the response output register directly.
+
+
+Spill engine
+============
+
+============================= ===================================================================
+Unit                          Contents
+============================= ===================================================================
+clamps (``rsm_iso_clamp``)    one ``AND2x2_ASAP7_75t_R`` for each bit of every slice output into
+                              the top, forced to 0 while ``iso_en`` is asserted
+spill input                   receive entries for each slice's spill and refill request channels,
+                              at the south edge of the strip above that slice
+spill arbiter                 round robin among the four slices, one block a cycle
+write-combining queue         four ``fakeregfile_64x64``, 64 blocks of 256 bits, from which
+                              adjacent blocks of one ray leave as one burst of up to four beats
+refill unit                   round robin among refill requests, tag table of 64 reads
+refill return buffer          four ``fakeregfile_64x64``, 64 blocks, written by R beats in any
+                              order and read out to the slices
+AXI master                    AXI4, 256-bit data, 40-bit address
+APB registers                 on ``pclk``: control, spill bases, ``BLOCKS``, commit, status,
+                              counters
+configuration copy            on ``clk``, beside the AXI address logic: bases and ``BLOCKS`` in
+                              use
+power sequencer               ``pclk`` handshake part and ``clk`` part for isolation, slice reset
+                              and slice clock enable
+============================= ===================================================================
+
+A spilled block of slice ``s``, slot ``n``, block ``b`` is stored at
+``base[s] + n * 32 * BLOCKS + b * 32``. ``BLOCKS`` is 1, 2, 4, 8 or 16 and each base is 4 KB
+aligned, so the region of a ray, and any burst within it, stays inside one 4 KB page.
+
+Read after write
+----------------
+
+A refill read must not overtake the write of the same block. The slice covers its own spill
+buffer, as described under Refill. The engine compares the refill address with the blocks in the
+spill input entries, the arbiter stage, the write-combining queue and the writes that have no
+write response yet. On a match it waits for the response of the youngest matching write before
+it issues the read. After a drop, an older write of the same address can still be in flight, and
+waiting for the youngest one covers it. Nothing else is ordered between the read and write
+channels.
+
+AXI use
+-------
+
+All writes use one ID, so that writes to one address stay in order at the L1. A write burst
+carries one to four adjacent blocks of one ray, 32 bytes a beat. Each refill is a single-beat
+read with the refill tag as its ID, and R beats may return in any order. ``rst_n`` is also the
+AXI reset, and the L1 abandons outstanding transactions with it (design review, R9). The IDs,
+sizes, burst rules and error handling are specified in *Vinca-RSM Interface*, section AXI.
+
+An error response on a refill returns the block to the slice with its error bit set. An error
+response on a spill write sets an error bit for that ray in the engine, and the next refill of
+that ray returns with its error bit set. Both answer the parked pop RESTART.
+
+
+Configuration and commit
+========================
+
+The APB registers on ``pclk`` hold ``CTRL.ENABLE``, ``BLOCKS`` and the four spill bases. The
+engine does not use them directly. It works from a ``clk`` copy of ``BLOCKS`` and the bases
+beside the AXI address logic, so that only a commit handshake crosses the strip from the APB
+registers at its west end.
+
+To change the configuration, you clear ``CTRL.ENABLE``, write ``BLOCKS`` and the bases, and then
+write ``COMMIT``. The write copies the registers into a committed record on ``pclk`` and sends a
+commit request across to ``clk``. The ``clk`` side takes the request only when the slices and
+the engine are drained:
+
+* every slice reports ``idle``,
+* the spill input entries, the arbiter stage and the write-combining queue are empty,
+* no write is waiting for its response, no refill tag is in use and the refill return buffer is
+  empty.
+
+It then loads its copy from the record, pulses ``cfg_flush`` to all slices, marks the copy valid
+and acknowledges. ``STATUS.COMMIT_BUSY`` clears on the acknowledge. The flush makes every slot
+with spilled blocks discard them and set its restart flag, because their addresses were computed
+with the old ``BLOCKS`` and bases (design review, case 6). A ray keeps its on-chip entries and
+answers RESTART when it runs out of them.
+
+The slices see ``cfg_enable``, which is the synchronized ``CTRL.ENABLE`` AND the copy valid AND
+no commit in progress. ``COMMIT`` is refused while ``CTRL.ENABLE`` is 1, so a commit never meets
+operations that are being accepted.
+
+After ``rst_n`` alone the copy is invalid, and the ``clk`` side asks the ``pclk`` side for a
+reload. The ``pclk`` side answers with the committed record, never with register values that
+were not committed. If nothing has been committed since ``presetn``, the copy stays invalid
+until a commit. While the copy is invalid ``cfg_enable`` is 0, so no slice accepts a push that
+could spill to an unset base (design review, case 5).
+
+
+Registers
+=========
+
+The APB registers fall into three groups: control and status (``CTRL``, ``COMMIT``, ``STATUS``),
+configuration (``BLOCKS`` and a low and high base word for each slice), and eight event counters.
+The counters live in the ``clk`` domain, beside the logic that they count, and only ``rst_n``
+clears them. A counter read is carried to ``clk`` and back by a toggle handshake, so it takes wait
+states. The offsets, fields, reset values and error responses are given in *Vinca-RSM
+Interface*, section Registers.
+
+
+Clocks
+======
+
+======== ====================== ====================================== ========================================
+Clock    Source                 Period                                 Logic
+======== ====================== ====================================== ========================================
+``clk``  port ``clk``, north    1.111 ns (900 MHz), 10 ns in ``shift`` slices, engine, AXI, sequencer ``clk`` part
+         edge, centre
+``pclk`` port ``pclk``, west    10 ns, asynchronous to ``clk``         APB registers, power handshake
+         edge
+======== ====================== ====================================== ========================================
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold. Timing is closed at SS (0.63 V, 100 C)
+with 5% OCV on cells and nets, and hold also at FF (0.77 V, 0 C). The SRAM views are typical
+only, so their instances take a 10% derate and every figure that rests on them is an estimate.
+
+Each slice gets its own gated ``clk`` from a clock gate (``rsm_clock_gate``) at the south edge
+of the strip above it. The sequencer drives the enable, and ``scan_en`` is the test enable.
+
+Three kinds of signals cross between ``clk`` and ``pclk``:
+
+* Configuration and counter values cross as held data behind a toggle synchronizer
+  (``rsm_sync2``). Each held-data path is bounded by ``set_max_delay -ignore_clock_latency`` of
+  1.111 ns, with ``set_false_path -hold``, because the data must settle before the toggle has
+  passed the two synchronizer stages.
+* ``CTRL.ENABLE``, the status bits and the power handshake cross as levels through two-flop
+  synchronizers.
+* ``pwr_off_req`` enters a ``clk`` synchronizer directly from its port.
+
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted
+asynchronously and released through a two-flop reset synchronizer (``rsm_reset_sync``) in its
+own domain. Functional flops use a synchronous reset on the synchronized signal, because no
+ASAP7 scan flop has an asynchronous reset. A slice has its own reset, which the sequencer drives
+synchronously to ``clk``.
+
+No port accepts a transfer while the logic behind it is in reset. ``req_ready``, ``rsp_valid``
+and the AXI valid and ready outputs are 0, and ``apb_pready`` stays 0 until the ``presetn``
+synchronizer has released.
+
+``rst_n`` alone
+   clears the stacks, the engine, its AXI state and the counters, invalidates the ``clk`` copy of
+   the configuration and puts the sequencer in its reset state, which resets the slices with
+   their clocks running. The APB registers and the committed record keep their values. When
+   ``rst_n`` is released the ``clk`` side reloads the configuration and the sequencer follows the
+   power request again.
+
+``presetn`` alone
+   returns the APB registers to their reset values (``CTRL.ENABLE`` 0, committed record invalid).
+   The ``clk`` copy keeps its values and validity, and the counters keep counting. The cleared
+   ``CTRL.ENABLE`` reaches the slices through its synchronizer, so ``req_ready`` falls and the
+   operations in flight complete. The power request does not pass through a ``presetn`` flop,
+   and ``pwr_off_ack`` is loaded with the synchronized OFF status, so the handshake is not
+   disturbed.
+
+slice reset alone
+   comes from the sequencer during a power sequence. It clears that slice and, in the top, that
+   slice's receive entries and credit counters. The engine and the other slices keep running.
+
+The outcome at the ports, including the first access after each reset, is given in *Vinca-RSM
+Interface*, section Resets.
+
+
+Modes
+=====
+
+============ =========== ============================== ==================================================
+Mode         Level       Clocks                         Case analysis
+============ =========== ============================== ==================================================
+``func``     both        ``clk`` 1.111 ns, ``pclk`` 10  ``scan_mode`` 0, ``scan_en`` 0
+                         ns
+``iso``      ``rsm_top`` as ``func``                    as ``func``, and ``iso_en`` 1 at the sequencer's
+                                                        output flop
+``shift``    both        ``clk`` and ``pclk`` 10 ns     ``scan_mode`` 1, ``scan_en`` 1
+============ =========== ============================== ==================================================
+
+In ``iso`` the clamp outputs are constant, so paths from the slices into the top are not timed,
+while the engine, AXI, APB and the sequencer are. In ``shift`` the scan paths are timed at 10 ns
+and ``scan_mode`` holds ``iso_en`` and the slice resets inactive.
+
+
+Power sequence
+==============
+
+The slices form the domain PD_RT on VDD_RT and the top the domain PD_AON on VDD_AON. VSS is
+shared and joined in metal. No state is retained, because the power controller turns VDD_RT
+off only after every ray has retired. The traversal pipeline is on VDD_RT as well, so its ports
+need no clamp.
+
+The power controller and the sequencer use a four-phase handshake on ``pclk``. The controller
+raises ``pwr_off_req`` and waits for ``pwr_off_ack``, then turns VDD_RT off. To power up, it
+turns VDD_RT on, drops ``pwr_off_req`` once the supply is stable and waits for ``pwr_off_ack``
+to fall.
+
+The ``clk`` part of the sequencer follows the synchronized level of ``pwr_off_req``, not its
+edges.
+
+=============== ========== ============= ==============
+State           ``iso_en`` slice reset   slice clocks
+=============== ========== ============= ==============
+``RESET_RUN``   1          asserted      running
+``OFF``         1          asserted      stopped
+``ON``          0          released      running
+=============== ========== ============= ==============
+
+* With the request at 1, from ``RESET_RUN`` or ``ON``: assert ``iso_en``, then the slice reset,
+  keep the slice clocks running for 8 more cycles, stop them and enter ``OFF``.
+* With the request at 0, from ``OFF`` or ``RESET_RUN``: start the slice clocks with the reset
+  held for 16 cycles, release the reset, then release ``iso_en`` and enter ``ON``.
+
+``RESET_RUN`` is the reset state. Its clocks run because the slice flops reset synchronously and
+must see clock edges while their reset is asserted (design review, case 2).
+
+``pwr_off_ack`` is a ``pclk`` flop. It is set when the synchronized request is 1 and the
+synchronized state is ``OFF``, cleared when the request is 0 and the state is ``ON``, and held
+otherwise. On ``presetn`` it is loaded with the synchronized ``OFF`` status. The synchronizers
+of the status into ``pclk`` have no reset. Either reset alone therefore leaves the sequencer in
+the state that the request asks for and never moves the acknowledge against the handshake
+(design review, R7).
+
+The four-state power-cycle simulation drives every slice output to X while VDD_RT is off and
+checks that no always-on output becomes unknown and that traffic resumes after power-up.
+
+
+Scan
+====
+
+Full scan applies at both levels.
+
+============= ======== =========================================== ==============================
+Level         Chains   Top ports                                   Clock
+============= ======== =========================================== ==============================
+``rsm_slice`` 4        ``scan_in[4S+k]``, ``scan_out[4S+k]``       ``clk`` of slice ``S``
+``rsm_top``   2        ``scan_in[17:16]``, ``scan_out[17:16]``     ``clk``
+``rsm_top``   1        ``scan_in[18]``, ``scan_out[18]``           ``pclk``
+============= ======== =========================================== ==============================
+
+No chain crosses a power or clock domain. No chain ends on the first stage of a synchronizer,
+because that stage may be metastable in ``func`` and would drive a port. The slice chains leave
+through the clamps, which ``scan_mode`` keeps open. The scan outputs are tied low in the RTL and
+driven by the last flop of each chain after stitching.
+
+
+Clock gating
+============
+
+Synthesis infers register clock gates from ordinary enables and maps them to
+``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``, so the RTL contains plain enabled
+registers. The only clock gates written in the RTL are the four slice clock gates in the top.
+Clock gates, SRAMs and synchronizers are instantiated through wrappers (``rsm_clock_gate``,
+``rsm_sram_256x64``, ``rsm_sram_64x64_2p``, ``rsm_sync2`` and ``rsm_reset_sync``).
+
+
+Floorplan
+=========
+
+The outline is a rectangle of about 3:1. The four slices stand in a row along the south edge
+in slice order, separated by channels of 5 µm. A channel of 5 µm separates the slice row from
+the top strip to the north. Along the south edge below the slices runs a band of eight VDD_RT
+rows (2.16 µm) that holds one ``BUFx2_ASAP7_75t_R`` for each traversal port bit. The band is
+placed in PD_RT by the UPF, so no always-on cell touches a traversal net (design review, R12).
+
+Slice
+   The banks are ``fakeram_256x64`` macros of 16.72 x 42 µm with all pins on one 42 µm edge on
+   M4. Two stand on the west edge mirrored (``MY``) with their pins facing east, and two on the
+   east edge (``R0``) with their pins facing west, each with a 2 µm halo. The crossbar and the
+   SRAM hold buffers sit in free rows along the pin edges. The pointer table and the request
+   stage sit in the south centre near the traversal pins, and the spill and refill logic in the
+   north centre near the pins to the engine.
+
+Top strip
+   The clamps, the spill input entries and the refill response registers run along the south
+   edge of the strip above each slice, together with the slice clock gates. The eight
+   ``fakeregfile_64x64`` macros stand upright in the middle of the strip (see Top strip and
+   channels below). The AXI logic and the configuration copy sit north of them below the
+   ``m_axi_`` pins, and the APB registers and the sequencer at the west end.
+
+============ ==================================================================================
+Edge         Pins
+============ ==================================================================================
+south        traversal ports, below their slice in slice order (426 for each slice)
+north        AXI (690) and ``clk`` at the centre
+west         APB, power handshake, ``pclk``, resets and scan (126), within the strip's height
+slice north  spill, refill, credits, configuration, events, clock, reset and scan (572)
+============ ==================================================================================
+
+Slice signals route on M1 to M6 and top signals on M1 to M7. M8 and M9 carry power. The slice
+grid has rails and straps from M1 to M8, with its VDD and VSS pins on M8. The top adds M9 over
+the whole block and M7 and M8 over the strip. Bumps stand on a 50 µm array, VDD_RT and VSS in a
+checkerboard over the slices and VDD_AON and VSS over the strip.
+
+
+Sizes and margins
+=================
+
+Figures in this section are derived from the PDK's LEF and Liberty data. Those that rest on the
+typical-only SRAM views are marked as estimates. Measured figures are kept in the project's run
+records.
+
+Slice area
+----------
+
+Slice utilization is 56%. It is defined once, as standard-cell area over the core area less the
+macros and their 2 µm halos. Standard-cell area counts taps, clock tree and repair buffers, and
+leaves out fill and decap. The banks are placed 2 µm inside the core edge, so each halo lies
+wholly in the core.
+
+====================================== ===================================================
+Term                                   Value
+====================================== ===================================================
+one bank, ``fakeram_256x64``           16.72 x 42 µm = 702.24 µm²
+one bank with its halo                 20.72 x 46 µm = 953.12 µm²
+four banks with halos, ``A_macro``     3,812.5 µm²
+standard cells, ``A_std``              1.2 x ``A_scan``
+core, ``A_core``                       ``A_std / 0.56 + A_macro``
+====================================== ===================================================
+
+``A_scan`` is the standard-cell area of the first scan-inserted netlist, and the factor 1.2 is
+the allowance for growth, taps, the clock tree and repair buffers. The hold buffers at the SRAM
+inputs take about 2% of ``A_std`` (see Hold at the SRAM inputs). The measured ``A_scan`` and the
+resulting outline are entered here after the first synthesis.
+
+The core height is held near the two stacked banks of each side (2 x 46 µm = 92 µm, planned
+96 µm), and the width takes the rest of the area, which keeps the block near 3:1. As a planning
+estimate, 3,830 scan flops (1,396 µm²) and 16,700 logic cells of 0.13 µm² on average give
+``A_scan`` of about 3,610 µm², ``A_std`` of about 4,330 µm² and ``A_core`` of about
+11,550 µm², that is about 120 x 96 µm.
+
+Top strip and channels
+----------------------
+
+The ``fakeregfile_64x64`` is 8.36 x 28 µm with its 208 signal pins on one 28 µm edge on M4, and
+it obstructs M1 to M4 over its whole area. In a FinFET process the gate direction is fixed, so
+the macro may take only ``R0``, ``MX``, ``MY`` or ``R180``, and its pins face east or west. The
+macros therefore stand upright, 28 µm tall, in four pairs that face each other across an 8 µm pin
+channel. A pair with its outer halos is 2 + 8.36 + 8 + 8.36 + 2 = 28.72 µm wide, and the macro
+span is about 115 µm. The write-combining macros form the western pairs and the refill return
+macros the eastern pairs.
+
+About 600 wires must cross the macro span east to west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Wires through the macro span
+     - Count
+   * - merged spill bus (data 256, slot 6, block 4, slice 2, valid 1)
+     - 269
+   * - refill return bus (data 256, slot 6, slice 2, error 1, valid 1)
+     - 266
+   * - merged refill requests (slot 6, block 4, slice 2, valid 1)
+     - 13
+   * - credits, ``idle``, events, configuration, reset and clock enable of the two slices on
+       the far side
+     - 40
+   * - commit handshake, ``iso_en`` and top scan chains
+     - 10
+   * - total
+     - 598
+
+The east-west layers are M4 (0.048 µm pitch) and M6 (0.064 µm pitch) in the PDK's technology
+LEF. M2 is left to the cells, and M8 carries power. Over the macro span M6 is free across the
+whole strip height ``H``, and M4 only outside the 28 µm of the macros. The global router keeps
+25% of each layer in reserve, and the crossing may use at most two thirds of what remains.
+
+.. math::
+
+   T(H) = \frac{H - 28}{0.048} + \frac{H}{0.064}, \qquad
+   0.75 \, T(H) \ge 1.5 \times 600 \;\Rightarrow\; T(H) \ge 1200 \;\Rightarrow\; H \ge 48.9\ \mu m
+
+======================================= ======== ======== ======= ========== ======
+Case                                    Strip    M4       M6      after 25%  used
+======================================= ======== ======== ======= ========== ======
+macros rotated (not legal)              38 µm    617      593     908        66%
+macros upright                          38 µm    208      593     601        100%
+macros upright (this specification)     50 µm    458      781     929        64%
+======================================= ======== ======== ======= ========== ======
+
+The strip is 50 µm high, which is also one bump pitch. At the macro span it holds, from south to
+north, a 6 µm band for clamps, input entries and slice clock gates, the lower halo of 2 µm, the
+28 µm macros, the upper halo of 2 µm and a 12 µm band for the AXI logic.
+
+Channels are 5 µm between slices and between the slice row and the strip, against a limit of
+10 µm. The slice buses run straight north through the channel on vertical layers, and nothing
+runs along a channel except power.
+
+Outline
+-------
+
+========== ======================================== ==================================
+Dimension  Formula                                  Planning estimate
+========== ======================================== ==================================
+width      ``4 * W_slice + 3 * 5 µm``               4 x 120 + 15 = 495 µm
+height     ``2.16 + H_slice + 5 + 50 µm``           2.16 + 96 + 5 + 50 = 153 µm
+aspect                                              3.2:1
+========== ======================================== ==================================
+
+The slice pitch (about 125 µm) is not a multiple of the 100 µm bump period, so the bump pattern
+differs between slices. Slice IR drop is analysed at the worst of its four bump offsets (design
+review, R13).
+
+IR drop
+-------
+
+Static IR drop may reach 3% of the supply on each rail at 1.25 times peak power. The drop inside
+a slice, fed from where the top's M9 crosses its M8 pins, adds to the drop in the top's grid from
+the bumps. Most of the resistance is the top's M9 between bumps, so the top takes the larger
+share. IR drop is linear in current, so sign-off analyses the peak power and holds each level to
+its share divided by 1.25.
+
+========= ============== ================== =====================
+Level     At 1.25 x peak At peak (limit)    At 0.7 V, at peak
+========= ============== ================== =====================
+slice     0.6%           0.48%              3.4 mV
+top       2.4%           1.92%              13.4 mV
+total     3.0%           2.4%               16.8 mV
+========= ============== ================== =====================
+
+VDD_AON is held to the top's share. The power window covers only the spill-saturated phase of
+the workload run, so the analysed power is the peak. The SRAM power for IR is an estimate from
+an abstract model: 2.0 mW for each ``fakeram_256x64`` (8.0 mW a slice) and 1.5 mW for each
+``fakeregfile_64x64`` (12.0 mW in the top).
+
+Port budgets at the top
+-----------------------
+
+Budgets are input and output delays against the mean clock arrival at the registers.
+
+============================= ========= ======================= ===============================
+Ports                         Clock     Delay, max / min        Modes
+============================= ========= ======================= ===============================
+``trv*``                      ``clk``   450 / 0 ps              ``func``, ``iso``
+``m_axi_*``                   ``clk``   610 / 0 ps              ``func``, ``iso``
+``apb_*``, ``pwr_*``          ``pclk``  5 / 0 ns                all
+``scan_*``                    chain     5 / 0 ns                ``shift``
+``scan_out[17:0]``            ``clk``   450 / 0 ps              ``func``, ``iso``
+``scan_out[18]``              ``pclk``  5 / 0 ns                ``func``, ``iso``
+``rst_n``, ``presetn``        none      asynchronous            all
+============================= ========= ======================= ===============================
+
+The scan outputs carry the last flop of their chain in ``func`` and ``iso`` as well, so they get
+an ordinary output delay there instead of an exception. A traversal path inside the block has
+1,111 - 30 - 450 = 631 ps, an AXI path 471 ps and an APB path 4.97 ns.
+
+Slice partition budgets
+-----------------------
+
+On the traversal side a slice port sits behind one port buffer in the band. The buffer and the
+short wire across the band are given 50 ps (a ``BUFx2_ASAP7_75t_R`` at SS is about 25 ps at
+this load). On the engine side the boundary is registered on both sides, and the 1,081 ps left
+after setup uncertainty is split evenly between the slice and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Slice ports
+     - Delay, max / min
+     - Left inside the slice
+   * - ``trv_reqP_*`` inputs, ``trv_rspP_ready``
+     - in 500 / 0 ps
+     - 581 ps
+   * - ``trv_rspP_*`` outputs, ``trv_reqP_ready``
+     - out 500 / 0 ps
+     - 581 ps
+   * - ``fill_rsp_*``, ``spill_credit``, ``fill_req_credit``, ``cfg_*``, ``rst_n``
+     - in 540 / 20 ps
+     - 541 ps
+   * - ``spill_*``, ``fill_req_*``, ``fill_rsp_credit``, ``idle``, ``evt_*``, ``scan_out``
+     - out 540 / 0 ps
+     - 541 ps
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 5 / 0 ns
+     -
+
+The minimum input delay of 20 ps on the engine side is about half the clock to output of the
+top's launching flop at FF. The slice's Liberty model carries its side into the top's timing,
+and flat timing checks the sum.
+
+Drivers and loads
+-----------------
+
+Drive strengths stay at 8 or below, clocks included.
+
+==================================== ================================ ============ ==================================
+Interface                            Driver of inputs                 Output load  Reason
+==================================== ================================ ============ ==================================
+top ``trv*``                         ``BUFx2_ASAP7_75t_R``            3 fF         pipeline flop beside the block
+top ``m_axi_*``                      ``BUFx4_ASAP7_75t_R``            10 fF        wire across the core to the L1
+top ``apb_*``, ``pwr_*``             ``BUFx2_ASAP7_75t_R``            5 fF         peripheral bus on ``pclk``
+top ``scan_*``                       ``BUFx2_ASAP7_75t_R``            5 fF         chip scan routing
+top ``clk``, ``pclk``                ``BUFx4_ASAP7_75t_R``                         clock roots
+top ``rst_n``, ``presetn``           ``BUFx2_ASAP7_75t_R``
+slice ``trv_*``                      ``BUFx2_ASAP7_75t_R`` (band)     3 fF         port buffer (0.6 fF) and band wire
+slice engine side                    ``BUFx2_ASAP7_75t_R``            3 fF         clamp (0.5 fF) and channel wire
+slice ``clk``                        ``BUFx4_ASAP7_75t_R``                         top tree after the slice clock gate
+==================================== ================================ ============ ==================================
+
+Hold at the SRAM inputs
+-----------------------
+
+The command flops drive the SRAM pins directly, and the macros ask for a hold time that a flop
+cannot meet alone at FF. The figures are estimates, because the SRAM hold and its derate come
+from the typical-only view.
+
+============================================================= ==========
+Term at FF                                                    Value
+============================================================= ==========
+SRAM hold, 50 ps with the 10% derate                          55 ps
+hold uncertainty                                              8 ps
+SRAM clock pin later than the command flop (skew budget)      15 ps
+scan flop clock to output, ``SDFHx1_ASAP7_75t_R``, x 0.95     -36 ps
+delay to add on each input                                    42 ps
+one ``BUFx2_ASAP7_75t_R`` at low load, x 0.95                 12.5 ps
+buffers on each input                                         4
+inputs of one bank (address 8, data 64, ``ce_in``, ``we_in``) 74
+buffers in a slice, and their area                            1,184, 86 µm²
+============================================================= ==========
+
+At SS the four buffers add about 110 ps. The command flop to SRAM path then needs about 90 ps
+(clock to output) + 110 ps + 30 ps of wire + 55 ps of setup, far below the period. The read data
+(218 ps, 240 ps with the derate) reaches the return stage through the bank-to-port multiplexer
+with more than 600 ps to spare.
+
+Clock plan
+----------
+
+The ``clk`` tree of the top starts at the north centre and balances the registers of the strip.
+Each slice's ``clk`` pin is a sink of that tree with the slice's own insertion delay, read from
+the slice's timing model at each corner. The tree reaches the pin that much earlier than the
+top's registers, so the registers on both sides of the boundary are clocked together (design
+review, R14). If a slice's insertion delay exceeds the top's, the top's tree is lengthened. The
+insertion delays of both levels are measured after clock tree synthesis and kept in the project's
+run records.
+
+The boundary is budgeted at zero skew, with 20 ps left for what the timing model does not
+capture. The hold margin of a boundary path at FF is then about 35 ps of clock to output plus
+14 ps of clamp or buffer, less 10 ps of flop hold, 8 ps of uncertainty and 20 ps of skew, that is
+about +11 ps. Repair adds hold buffers only where the measured skew exceeds that budget. Without
+early clocking the same paths would miss hold by about 55 ps.
+
+``pclk`` enters at the west edge and reaches only the APB registers, the handshake and their
+synchronizers.
+
+Queues and credits
+------------------
+
+============================ ============ ================================================================
+Item                         Size         Derivation
+============================ ============ ================================================================
+replay queue                 16           8 stored entries, 6 in the accept, pointer and schedule stages and
+                                          2 at the ports, to be confirmed by ``ops_per_cycle`` of ``workload``
+spill buffer                 2            one block leaving and one being read, and a third overflow drops
+receive entries              2 each       a credit round trip of about 4 cycles allows 0.5 blocks a cycle
+                                          to one slice, against 0.25 when AXI is shared by four slices
+write-combining queue        64 blocks    four ``fakeregfile_64x64`` of 64 x 64 bits
+refill tags and return       64           one return block reserved for each tag at AR
+pop latency                  5 cycles     against a limit of 9, leaving four stages for timing
+============================ ============ ================================================================
+
+The credit round trip is an estimate until the slice and top RTL are complete.
+
+
+Verification figures
+====================
+
+The top-level testbench tests the slices where they stand. Its run ``workload`` offers an
+operation on all eight ports every cycle, with enough pushes that spill traffic saturates AXI,
+and prints ``FIGURE ops_per_cycle X``. X is the number of operations accepted on the eight ports
+divided by the ``clk`` cycles of the measured phase, which leaves out reset and configuration.
+Sign-off reads it as ``bench_ops_per_cycle``, at least 6. The same run prints
+``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` around its spill-saturated phase, which sets
+the power window, and gives the activity for power.
+
+The run ``latency`` prints ``FIGURE pop_latency_cycles N``, the longest latency of isolated pops
+that hit on-chip entries, as defined in *Vinca-RSM Interface*, section Pop latency. Sign-off reads
+it as ``bench_max_pop_latency_cycles``, at most 9.
+
+
+Model checking
+==============
+
+The spill and refill protocol and the slice pipeline are checked in Murphi before their RTL is
+written (``make model``). The message model covers a slice, the engine and AXI with unbounded
+delays. The pipeline model covers the slice cycle by cycle, with its pointer table, replay queue,
+spill buffer and credit counters. Each runs at the smallest size at which requests collide. The
+results, what each model leaves out and the decisions taken while writing them are added here
+when the models have run. Each counterexample becomes a testbench run.
+
+
+Slice micro-architecture
+========================
+
+This section records the register-level structure of the slice as built. Until the slice RTL is
+complete it states the rules that the structure must follow.
+
+Pipeline registers and forwarding
+---------------------------------
+
+The six stages are those of the table in section Slice pipeline. The pointer stage forwards a
+slot's new pointers to an operation on the same slot in the next cycle, and from port 0 to port 1
+within a cycle. Any further stage added for timing is listed here with the latency it adds.
+
+Bank priority
+-------------
+
+In the schedule stage a refill write takes all four banks first, then a spill read, then the
+replay queue oldest first, then port 0 and then port 1. An operation that loses a bank goes to
+the replay queue.
+
+Held operations
+---------------
+
+An operation for a slot with a parked pop enters the replay queue marked as held and is not
+applied to the pointers. The queue skips held entries when it chooses the oldest entry to serve.
+When the refill of that slot has been written, its held entries become eligible and are applied
+in the order of acceptance.
+
+Response buffer
+---------------
+
+Each port has a response output register behind a response buffer. ``RSP_DEPTH``, the total
+number of response entries that the credit rule in section Credits for ready counts, is set by
+the slice RTL.
