@@ -47,7 +47,7 @@ early: slice-place top-synth
 	$(SIGNOFF) run signoff/rsm_top.toml -j $(JOBS) --early $(TOP_SYNTH_V) --out $(BUILD_DIR)/signoff/rsm_top.early
 
 floorplan-check: slice-place
-	scripts/check_floorplan.sh $(SLICE_PLACED_ODB)
+	openroad -exit -no_init -db $(SLICE_PLACED_ODB) scripts/check_floorplan.tcl
 
 test: mutants slice-place early floorplan-check
 	@echo "make test: all CI checks passed"

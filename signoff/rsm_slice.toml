@@ -17,3 +17,31 @@ sdc = ["constraints/rsm_slice/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rsm_slice/shift.sdc"]
+
+# Port budgets of the slice, derived in the specification's partition budgets
+# Traversal ports: the top's 450 ps plus 50 ps for the port buffer band and its wire
+[[timing.port]]
+name = "trv*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+# Engine, configuration, event and test ports: flop to flop across the channel, split evenly
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.020, 0.540]
+output_ns = [0.0, 0.540]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+# Shift: only the chains move, at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3

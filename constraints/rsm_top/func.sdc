@@ -1,0 +1,90 @@
+# rsm_top functional mode
+
+# Clocks
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# Test inputs
+# Scan is idle in functional mode, so the test mode input is held at 0.
+set_case_analysis 0 [get_ports scan_mode]
+# The scan enable is held at 0 for the same reason, which times the flops through their D inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port loads and drivers
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {trv* m_axi_* apb_* pwr_* rst_n presetn scan_in*}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the register files by 10% because their Liberty view is typical only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival pclk]
+
+# Traversal ports on clk
+set traversal_in [get_ports -filter "direction == input" trv*]
+set traversal_out [get_ports -filter "direction == output" trv*]
+set_input_delay {*}$core_clock -max 450 $traversal_in
+set_input_delay {*}$core_clock -min 0 $traversal_in
+set_output_delay {*}$core_clock -max 450 $traversal_out
+set_output_delay {*}$core_clock -min 0 $traversal_out
+
+# AXI master on clk
+set axi_in [get_ports -filter "direction == input" m_axi_*]
+set axi_out [get_ports -filter "direction == output" m_axi_*]
+set_input_delay {*}$core_clock -max 610 $axi_in
+set_input_delay {*}$core_clock -min 0 $axi_in
+set_output_delay {*}$core_clock -max 610 $axi_out
+set_output_delay {*}$core_clock -min 0 $axi_out
+
+# APB and power handshake on pclk
+set register_in [get_ports -filter "direction == input" {apb_* pwr_*}]
+set register_out [get_ports -filter "direction == output" {apb_* pwr_*}]
+set_input_delay {*}$register_clock -max 5000 $register_in
+set_input_delay {*}$register_clock -min 0 $register_in
+set_output_delay {*}$register_clock -max 5000 $register_out
+set_output_delay {*}$register_clock -min 0 $register_out
+
+# Scan ports
+# Chains 0 to 17 shift on clk and chain 18 on pclk. Each port gets about a quarter of its clock's period.
+foreach port [get_ports {scan_in* scan_out*}] {
+  set clock [expr {[string match {*\[18\]} [get_full_name $port]] ? "register" : "core"}]
+  lappend ${clock}_scan_[get_property $port direction] $port
+}
+set_input_delay {*}$core_clock -max 250 $core_scan_input
+set_input_delay {*}$core_clock -min 0 $core_scan_input
+set_output_delay {*}$core_clock -max 250 $core_scan_output
+set_output_delay {*}$core_clock -min 0 $core_scan_output
+set_input_delay {*}$register_clock -max 2500 $register_scan_input
+set_input_delay {*}$register_clock -min 0 $register_scan_input
+set_output_delay {*}$register_clock -max 2500 $register_scan_output
+set_output_delay {*}$register_clock -min 0 $register_scan_output
+
+# Resets
+# rst_n and presetn are asserted asynchronously and released through a two-flop synchronizer in their own domain.
+# Their pins get a zero delay in their own domain, and the bound below is what times them.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$register_clock 0 [get_ports presetn]
+# Bound the resets by one clk period from the pin and drop their hold checks.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Clock crossings
+# Configuration and counter reads cross as held data behind toggle synchronizers, so each crossing
+# path is bounded by one clk period and its hold check is dropped.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# pwr_off_req goes straight from its pin into a clk synchronizer, so its bound is its 5 ns budget plus one clk period.
+set_max_delay 6111 -ignore_clock_latency -from [get_ports pwr_off_req]

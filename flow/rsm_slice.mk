@@ -1,0 +1,65 @@
+# rsm_slice flow through placement
+
+SLICE_CONFIG := $(abspath flow/rsm_slice/config.mk)
+SLICE_WORK = $(abspath $(BUILD_DIR))/orfs
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/rsm_slice/base
+SLICE_LOGS = $(SLICE_WORK)/logs/asap7/rsm_slice/base
+SLICE_HASHES = $(SLICE_WORK)/hashes/rsm_slice
+SLICE_PLACED_ODB = $(SLICE_RESULTS)/3_place.odb
+
+# Pin the thread count, because placement and repair depend on it.
+SLICE_THREADS := 8
+
+# The platform sets DONT_USE_CELLS with '=', so it is given here on the command line.
+# DFFHQx4 has no scan twin, and scan flops and clock gates stay usable for sizing.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
+  NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+# Stage inputs
+SLICE_RTL = $(sort $(wildcard rtl/slice/*.sv)) rtl/common/rsm_sram_256x64.sv
+SLICE_SETTINGS = flow/rsm_slice/config.mk constraints/rsm_slice/func.sdc
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) $(SLICE_SETTINGS) flow/common/synth.tcl
+SLICE_FLOORPLAN_INPUTS = $(SLICE_SETTINGS) flow/common/scan_swap.tcl flow/rsm_slice/macros.tcl \
+  flow/rsm_slice/pdn.tcl
+SLICE_PLACE_INPUTS = $(SLICE_SETTINGS) flow/rsm_slice/pins.tcl flow/rsm_slice/release_blockages.tcl \
+  flow/rsm_slice/place_repair.tcl
+
+# Run a stage when the content of its inputs has changed
+# $(1) stage, $(2) inputs, $(3) hash of the stage before, $(4) output, $(5) ORFS targets
+define slice_stage
+	@mkdir -p $(SLICE_HASHES)
+	@hash=$$( (echo "$(SLICE_DONT_USE) $(SLICE_THREADS)"; cat $(3); \
+	  for file in $(2); do echo "$$file"; cat "$$file"; done) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(SLICE_HASHES)/$(1).sha256 2>/dev/null)" ]; then \
+	  echo "rsm_slice $(1): inputs unchanged"; \
+	else \
+	  echo "rsm_slice $(1): running"; \
+	  rm -f $(SLICE_HASHES)/$(1).sha256; \
+	  $(SLICE_ORFS) $(5) && echo "$$hash" > $(SLICE_HASHES)/$(1).sha256; \
+	fi
+endef
+
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-image
+
+slice-synth:
+	$(call slice_stage,synth,$(SLICE_SYNTH_INPUTS),/dev/null,$(SLICE_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+
+slice-floorplan: slice-synth
+	$(call slice_stage,floorplan,$(SLICE_FLOORPLAN_INPUTS),$(SLICE_HASHES)/synth.sha256,$(SLICE_RESULTS)/2_floorplan.odb,do-floorplan)
+
+slice-place: slice-floorplan
+	$(call slice_stage,place,$(SLICE_PLACE_INPUTS),$(SLICE_HASHES)/floorplan.sha256,$(SLICE_PLACED_ODB),do-place)
+	$(MAKE) --no-print-directory slice-check
+
+# Check the placed slice against its constraints, macros and supplies
+slice-check:
+	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) \
+	  RUN_LOG_NAME_STEM=3_check CHECK_ODB=$(SLICE_PLACED_ODB)
+
+# Write a picture of the placed slice
+slice-image:
+	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_image.tcl) \
+	  RUN_LOG_NAME_STEM=3_image IMAGE_ODB=$(SLICE_PLACED_ODB) IMAGE_FILE=$(abspath $(BUILD_DIR))/rsm_slice_placed.png

@@ -1,0 +1,69 @@
+# rsm_slice flow settings
+
+export DESIGN_NAME = rsm_slice
+export DESIGN_NICKNAME = rsm_slice
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+SLICE_FLOW := $(PROJECT_DIR)/flow/rsm_slice
+COMMON_FLOW := $(PROJECT_DIR)/flow/common
+
+# Sources and constraints
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv)) \
+                       $(PROJECT_DIR)/rtl/common/rsm_sram_256x64.sv
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/rsm_slice/func.sdc
+
+# SRAM views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Corners
+# Synthesis maps at the slow corner, and the placer and resizer see both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The first threshold voltage named gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT = $(COMMON_FLOW)/synth.tcl
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+export SCAN_ENABLE_PORT = scan_en
+
+# Floorplan
+# The first scan netlist has 5,257 um2 of standard cells. With 20% growth at 56% that needs
+# 11,265 um2, and the four banks with their halos inside the core take 3,444 um2 more.
+export DIE_AREA = 0 0 123.228 123.66
+export CORE_AREA = 1.08 1.08 122.148 122.58
+export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M3 M5
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/release_blockages.tcl
+export POST_RESIZE_TCL = $(SLICE_FLOW)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/layer_rc.tcl
