@@ -2,7 +2,7 @@
 module rsm_slice
   import rsm_slice_pkg::*;
 #(
-  parameter int SLOTS = 64
+  parameter int SLOTS = 48
 ) (
   input  logic clk,
   input  logic rst_n,
