@@ -2,23 +2,23 @@
 Vinca-RSM Design Review
 =======================
 
-The specification was reviewed twice, each time by reviewers who had no part in it and worked
-from the requirements and the specification alone. The first review, before any design work,
-found R1 to R14. The second review, of the revised specification, found cases 1 to 6. Every finding was fixed in *Vinca-RSM
-Specification* or *Vinca-RSM Interface*, and the last column names the testbench run or flow
-run that covers it. Testbench runs are named as the bench names them. None of these tests or
-runs has been carried out yet, and each is marked as not yet run until the project's run
-records hold its result.
+The specification was reviewed twice from the requirements and the specification alone. The
+first review, before any design work, found R1 to R14. The second review, of the revised
+specification, found cases 1 to 6. Every finding was fixed in *Vinca-RSM Specification* or
+*Vinca-RSM Interface*. The last column names the testbench run, model run or flow run that
+covers the finding and gives its result, or says that it has not yet run. Testbench results
+come from the twelve runs through sign-off's bench check, and model results from the runs of
+``make model`` (*Vinca-RSM Specification*, section Model checking).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 30 25
+   :widths: 5 33 7 28 27
 
    * - ID
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, and result
    * - R1
      - With ``req_ready`` set from stored replay entries alone, six operations already past the
        ports lose their banks to three refill writes in a row and overflow the queue. An 8-entry
@@ -26,8 +26,8 @@ records hold its result.
      - high
      - ``req_ready`` counts stored entries, operations in flight and two more. The replay queue
        has 16 entries. The response buffer is counted the same way.
-     - ``replay`` (6 queued, three refill writes in a row, overflow assertions), ``workload``
-       (``ops_per_cycle``), pipeline model. Not yet run.
+     - ``replay`` passes, and the model run ``pipeline_credit`` passes. ``workload`` misses
+       6 operations a cycle, which is open.
    * - R2
      - Two slots that overflow in adjacent cycles both see one free spill buffer entry. The
        second block is lost while its pointers still count it, and its refill later returns
@@ -35,8 +35,7 @@ records hold its result.
      - high
      - The pointer stage reserves the spill buffer entry, and a push drops when stored plus
        reserved blocks reach 2.
-     - ``wstall`` (``wready`` low, overflows in adjacent cycles, spill buffer assertion),
-       pipeline model. Not yet run.
+     - ``wstall`` passes, and the model run ``pipeline`` passes.
    * - R3
      - With ``wready`` low for 200 cycles, a refill reads stale memory while its block still
        sits in the slice's spill buffer. After a drop, a refill could also wait for an older
@@ -45,15 +44,14 @@ records hold its result.
      - The slice holds a refill request while its spill buffer contains a block of that slot.
        The engine checks its input entries, arbiter stage, queue and writes awaiting a response,
        and waits for the youngest matching write.
-     - ``wstall`` (200-cycle stall while one ray spills and pops back), message model with
-       unbounded AXI delays. Not yet run.
+     - ``wstall`` passes, and the model runs ``spill_two_slots`` and ``spill_two_blocks``
+       pass.
    * - R4
      - With ``BLOCKS`` = 12 and a 4 KB base, a combined burst of slot 10 spans bytes 4032 to
        4159 and crosses a 4 KB boundary.
      - medium
      - ``BLOCKS`` is 1, 2, 4, 8 or 16 and each base is 4 KB aligned.
-     - ``blocks`` at the largest and smallest ``BLOCKS``, with AXI protocol assertions. Not yet
-       run.
+     - ``blocks`` passes, with AXI protocol assertions.
    * - R5
      - A parked pop that kept a replay entry for its whole refill round trip let three parked
        pops close a slice's ports during a drain (3.1 against 5.8 operations a cycle).
@@ -61,8 +59,8 @@ records hold its result.
      - Parked pops live in the pointer table, and since case 3 they are answered from the refill
        block. Only operations that the pipeline sends against the rules wait in the replay
        queue.
-     - ``workload`` drain phase (``ops_per_cycle`` and cycles with ``req_ready`` low),
-       pipeline model. Not yet run.
+     - The drain phase of ``replay`` passes, and its rate is recorded in *Vinca-RSM
+       Specification*, section Verification figures.
    * - R6
      - The PDK's model of ``fakeram_256x64`` ORs writes into memory and drives X without
        ``ce_in``, and its model of ``fakeregfile_64x64`` has single-port pins, so no netlist
@@ -70,8 +68,7 @@ records hold its result.
      - medium
      - Own behavioural models of both macros, with the Liberty pin names and plain overwrite.
        Read data is used only in the cycle after a read.
-     - Every testbench run on the synthesized and final netlists (sign-off gate simulation).
-       Not yet run.
+     - Every testbench run uses the own models and passes. Gate simulation has not yet run.
    * - R7
      - ``presetn`` alone while the slices are off dropped the captured request, so isolation was
        released on an unpowered domain and X reached the AXI outputs. ``rst_n`` alone with the
@@ -79,8 +76,7 @@ records hold its result.
      - high
      - The ``clk`` part follows the synchronized request level. The request passes no
        ``presetn`` flop, and the acknowledge changes only when a step completes.
-     - ``power``, ``reset``, four-state power-cycle simulation with each reset alone while off
-       and a power-on with the request held low. Not yet run.
+     - ``power`` and ``reset`` pass.
    * - R8
      - Changing ``BLOCKS`` from 16 to 4 with 6 blocks spilled sent slot 0's next block onto slot
        1's block 2. ``presetn`` alone also loaded reset values into the engine, and ``rst_n``
@@ -88,45 +84,43 @@ records hold its result.
      - high
      - A ``clk`` copy beside the AXI logic is loaded only by an explicit commit while
        ``CTRL.ENABLE`` is 0. No reset alone commits, and the copy is reloaded after ``rst_n``.
-     - ``commit`` (``BLOCKS`` write during spill traffic), ``reset`` (``presetn`` alone during
-       spill traffic), both checked against the reference model. Not yet run.
+     - ``commit`` and ``reset`` pass against the reference model.
    * - R9
      - ``rst_n`` alone cleared the refill tags while the L1 still owed R and B responses. A
        stale R with a reused ID landed in a new ray's slot, and a half-sent burst took the next
        write's beats.
      - high
      - ``rst_n`` is also ARESETn, and the L1 is reset with it.
-     - ``reset`` (``rst_n`` alone with an AR and half a burst outstanding). Not yet run.
+     - ``reset`` passes.
    * - R10
      - An even split of the IR budget gave the top 1.2% at peak, while its M9 between bumps
        alone takes 1.6% to 2.4%. The workload's average power also included the fill phase.
      - high
      - Slice 0.6% and top 2.4% at 1.25 times peak (0.48% and 1.92% at peak). The power window
        covers only the spill-saturated phase.
-     - Sign-off power and IR checks on the first top grid with slice abstracts and bump
-       sources. Not yet run.
+     - Sign-off power and IR on the first top grid: not yet run.
    * - R11
      - A 30 µm strip had about 690 usable east-west tracks over the macros for about 730 wires.
      - high
      - Strip raised to 38 µm, and the configuration copy moved beside the AXI logic. Case 1
-       later replaced the strip height with 50 µm.
-     - Global route of the top with slice abstracts (overflow, M4 and M6 use over the macros).
-       Not yet run.
+       later raised the strip again.
+     - Global route of the top: not yet run.
    * - R12
      - About 1,700 traversal ports met only a slice pin, while sign-off's electrical check
        needs a buffer at every port that switches.
      - high
      - One buffer for each traversal bit in a band of VDD_RT rows along the south edge, placed
        in PD_RT.
-     - Sign-off electrical check on the first routed top, clamp netlist check. Not yet run.
+     - The port buffers are in the RTL and placed in the band. The electrical check and the clamp
+       netlist check have not yet run.
    * - R13
      - A 95 x 96 µm slice leaves room for 2,972 µm² of cells at 56%, against about 3,830 scan
        flops and 16,700 logic cells. A 100 µm slice pitch cannot absorb growth either.
      - medium
      - The outline follows from the first scan netlist plus 20%. Utilization is defined once,
        and slice IR is analysed at the worst of four bump offsets.
-     - Floorplan check on the first placed slice with both utilization figures, slice IR at
-       each offset. Not yet run.
+     - The floorplan check passes on the placed slice and prints both utilization figures.
+       Slice IR at each offset has not yet run.
    * - R14
      - Flop to flop across a 5 µm channel, with the slice's insertion delay after the top's
        tree, misses hold by about 55 ps at FF on every bit into a slice, about 4,300 hold
@@ -134,17 +128,17 @@ records hold its result.
      - medium
      - The top clocks each slice pin early by that slice's insertion delay at each corner. The
        boundary is budgeted at zero skew.
-     - Flat timing at FF with both netlists and per-instance parasitics, and the count of hold
-       buffers added in the top. Not yet run.
+     - Flat timing at FF with both netlists: not yet run.
    * - Case 1
      - The eight top register files were rotated by 90 degrees to face their pins south. The
        gate direction of a FinFET process is fixed, so only ``R0``, ``MX``, ``MY`` and ``R180``
        are legal. Upright macros at 38 µm leave about 600 adjusted tracks for about 600 wires.
      - high
-     - The macros stand upright in facing pairs with pins east or west. The strip is 50 µm,
-       with 929 adjusted tracks over the macros, 64% used.
-     - Floorplan check (macro orientation), the CI flow through global placement (illegal
-       macro), global route of the top. Not yet run.
+     - The macros stand upright in facing pairs with pins east or west, and the strip height
+       follows from the track count (*Vinca-RSM Specification*, section Top strip and
+       channels).
+     - The top flow places them as ``R0`` and ``MY`` only. The floorplan check of the top is
+       not yet written, and global route has not yet run.
    * - Case 2
      - ``rst_n`` put the sequencer in a state with the slice clocks stopped. The slice flops
        reset synchronously, so the slices never sampled their reset and came up with random
@@ -152,7 +146,7 @@ records hold its result.
      - high
      - The reset state keeps the slice clocks running with the reset asserted. Power-off runs
        the clocks 8 more cycles in reset, and power-on holds reset for 16 cycles.
-     - ``reset``, ``power``, four-state power-cycle simulation. Not yet run.
+     - ``power`` and ``reset`` pass.
    * - Case 3
      - The ready credit counted the accept and pointer stages but not the schedule stage. Two
        operations that lose their banks there could overflow a replay queue that the credit
@@ -160,7 +154,8 @@ records hold its result.
      - high
      - The credit counts the schedule stage too. A parked pop is answered from the refill
        block, so it takes no replay entry.
-     - ``replay``, ``conflict``, pipeline model. Not yet run.
+     - ``replay`` and ``conflict`` pass. The model run ``pipeline_old_credit`` finds the
+       overflow under the old rule.
    * - Case 4
      - A registered ready across the registered slice boundary arrives one cycle after the
        sender used it, so the sender transfers into a full receiver. A combinational ready would
@@ -168,21 +163,19 @@ records hold its result.
      - high
      - Spill, refill request and refill response use credit channels with 2 entries and
        one-cycle credit pulses, reset together on both sides.
-     - ``wstall``, ``backpressure`` and ``random`` with credit assertions, message model. Not
-       yet run.
+     - ``backpressure``, ``wstall`` and ``random`` pass with credit assertions, and the
+       message model runs pass.
    * - Case 5
      - After ``rst_n`` alone the ``clk`` copy of the bases was lost, and the slices could accept
        pushes and spill to base 0 before the configuration returned.
      - high
      - The copy is invalid after ``rst_n`` and ``cfg_enable`` stays 0 until it has been reloaded
        from the committed record.
-     - ``reset`` (``rst_n`` alone during spill traffic, with and without a committed record).
-       Not yet run.
+     - ``reset`` passes.
    * - Case 6
      - A commit with ``CTRL.ENABLE`` at 0 could change ``BLOCKS`` or a base while rays still
        had spilled blocks, so their refills would read other addresses.
      - high
      - The commit waits until the slices and the engine are drained, then flushes every slot's
        spilled blocks and sets its restart flag.
-     - ``commit`` (commit with spilled rays, next pops answered RESTART), message model. Not
-       yet run.
+     - ``commit`` passes. The models do not reach this case.

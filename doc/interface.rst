@@ -10,9 +10,10 @@ gives the ports of both levels, the APB registers and the outcome wherever reque
 slot, bank, block address or register. The design itself is described in *Vinca-RSM
 Specification*.
 
-Ray ``r`` is served by slice ``S = r mod 4`` in slot ``r div 4``. An entry is 64 bits: node
-offset in bits 31:0 and FP32 entry distance in bits 63:32. ``DEPTH`` is 16 and ``SLOTS`` is 64,
-so a slot field is 6 bits wide.
+Ray ``r`` (0 to 191) is served by slice ``S = r mod 4`` in slot ``r div 4``. An entry is 64
+bits, with the node offset in bits 31:0 and the FP32 entry distance in bits 63:32. ``SLOTS`` is
+48 and ``DEPTH`` is 20. A slot field is 6 bits wide, and you must send slots 0 to 47 only. The
+slice does not check the range, so an operation on slot 48 to 63 has no defined outcome.
 
 
 rsm_top ports
@@ -206,9 +207,12 @@ Requests
 
 A request is transferred in a cycle in which ``valid`` and ``ready`` are both 1. Once you assert
 ``trvS_reqP_valid`` you must keep it asserted, with the operands stable, until the transfer.
-``trvS_reqP_ready`` comes from a flop, does not depend on ``valid`` in the same cycle, and is the
-same on both ports of a slice. It is 0 while the slice is in reset, while its ``cfg_enable`` is 0
-and while the credit rule of *Vinca-RSM Specification*, section Credits for ready, does not hold.
+``trvS_reqP_ready`` comes from a flop and does not depend on ``valid`` in the same cycle. Each
+port has its own ready. Both are 0 while the slice is in reset, while its ``cfg_enable`` is 0 and
+while the credit rule of *Vinca-RSM Specification*, section Credits for ready, does not hold. Both
+fall for one cycle after the two ports hand over operations of one slot in one cycle, so that port
+1's operation reaches the pointer stage one cycle after port 0's. Port 1's ready alone falls for one
+cycle when the slice takes its pointer-stage lane for a refill or a held operation.
 
 You must not send an operation for a ray while a pop of that ray is outstanding. If you do, the
 outcome is still defined (see Where requests meet).
@@ -216,7 +220,7 @@ outcome is still defined (see Where requests meet).
 Operations
 ----------
 
-Each slot has an on-chip count (0 to 16), a spilled-block count (0 to ``BLOCKS``) and a restart
+Each slot has an on-chip count (0 to ``DEPTH``), a spilled-block count (0 to ``BLOCKS``) and a restart
 flag. The outcome of an operation depends on them when the operation reaches the slot in
 acceptance order.
 
@@ -250,15 +254,15 @@ acceptance order.
      - slot cleared (count 0, spilled 0, restart 0)
      - RESTART
    * - push one
-     - count < 16
+     - count < 20
      - count + 1
      - none
    * - push two
-     - count < 15
+     - count < 19
      - count + 2, ``entry1`` on top
      - none
    * - push one or two
-     - count would exceed 16
+     - count would exceed 20
      - the bottom row (4 oldest entries) is spilled or dropped first, then the push
      - none
    * - push with ``first``
@@ -292,9 +296,9 @@ Pop latency
 
 The latency of a pop is the number of ``clk`` rising edges from the edge that samples the
 request transfer to the first edge that samples ``rsp_valid`` at 1 with its response. A pop that
-hits an on-chip entry and meets no bank conflict or held operation has a latency of 5. The
-specification's limit, reported as ``pop_latency_cycles``, is 9. A pop that waits for a refill
-has no bound, because it depends on the L1.
+meets no bank conflict, no held operation and no refill has a latency of 5, whether it is
+answered NODE, EMPTY or RESTART. The specification's limit, reported as ``pop_latency_cycles``,
+is 9. A pop that waits for a refill has no bound, because it depends on the L1.
 
 
 AXI
@@ -336,9 +340,10 @@ OKAY.
 * A read error returns the refill block with its error bit set. The parked pop is answered
   RESTART and the slot is cleared. ``CNT_RD_ERRORS`` counts it.
 * A write error sets an error bit for the ray that spilled the burst, and ``CNT_WR_ERRORS``
-  counts the burst. The next refill of that ray is still read from the L1 but returns with its
-  error bit set, so the pop is answered RESTART. The bit is cleared when that refill is returned,
-  when a block with index 0 of the same slot enters the engine, and by ``rst_n``.
+  counts the burst. The next refill of that slot is still read from the L1 but returns with its
+  error bit set, so the pop is answered RESTART. The bit is cleared only when that refill has
+  been returned, by the flush of a commit and by ``rst_n``. A new ray in the slot does not clear
+  it, so its first refill can be answered RESTART too.
 
 ``rst_n`` is the AXI reset (ARESETn). The L1 must be reset with it, and it abandons outstanding
 transactions.
@@ -348,8 +353,8 @@ Registers
 =========
 
 The registers are on ``pclk`` behind a 12-bit byte address and 32-bit data. Accesses complete
-without wait states, except counter reads and accesses in the two ``pclk`` cycles after
-``presetn`` is released. Reserved bits read 0 and ignore writes.
+without wait states, except counter reads and an access whose setup phase falls in the delay of
+the ``presetn`` synchronizer (see Resets). Reserved bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +456,8 @@ Counters
 
 The counters are 32 bits wide, live in the ``clk`` domain, wrap, and are cleared by ``rst_n``
 only. A counter read crosses to ``clk`` and back by a toggle handshake, with ``apb_pready`` low
-meanwhile, and completes within 8 ``pclk`` cycles while ``clk`` runs. The value is a snapshot
-taken during the access. Each counter adds all events of a cycle, from every slice.
+meanwhile (see Timing bounds). The value is a snapshot taken during the access. Each counter
+adds all events of a cycle, from every slice.
 
 Configuration
 -------------
@@ -463,7 +468,7 @@ with ``CTRL.ENABLE`` at 0 copies them into the committed record and sets ``COMMI
 spilled blocks of every slot (``cfg_flush``), marks the copy valid and acknowledges, and
 ``COMMIT_BUSY`` then clears. The slices accept operations while ``CTRL.ENABLE`` is 1, the copy
 is valid and no commit is in progress. A change of ``CTRL.ENABLE`` reaches ``req_ready`` within
-8 ``clk`` cycles after the APB access completes.
+the bound given in Timing bounds.
 
 To configure after power-up, you write the bases and ``BLOCKS``, write 1 to ``COMMIT``, wait for
 ``COMMIT_BUSY`` to clear and then set ``CTRL.ENABLE``.
@@ -500,18 +505,18 @@ Resets
        AXI outputs go idle and the L1 is reset with it. The sequencer enters ``RESET_RUN``,
        which resets the slices with their clocks running. The APB registers, the committed record
        and ``pwr_off_ack`` keep their values.
-     - ``req_ready`` stays 0 until the slices leave reset (at least 18 ``clk`` cycles after the
-       release), the copy has been reloaded from the committed record and ``CTRL.ENABLE`` is 1.
-       Without a committed record it stays 0 until a commit. The first accepted operation finds
-       every slot empty. AXI valid outputs stay 0 until the reset synchronizer has released.
+     - ``req_ready`` stays 0 until the slices leave reset, the copy has been reloaded from the
+       committed record and ``CTRL.ENABLE`` is 1. Without a committed record it stays 0 until a
+       commit. The first accepted operation finds every slot empty. AXI valid outputs stay 0
+       until the reset synchronizer has released.
    * - ``presetn`` alone
      - Returns the APB registers to their reset values and invalidates the committed record.
        ``CTRL.ENABLE`` falls, so ``req_ready`` falls and the operations in flight complete. The
        ``clk`` copy, the counters, the stacks and the engine are kept. ``pwr_off_ack`` is loaded
        with the synchronized OFF status.
-     - An APB access that starts in the first cycle after the release waits with ``apb_pready``
-       low until the reset synchronizer has released (two ``pclk`` cycles), then completes and
-       sees reset values.
+     - An APB access whose setup phase falls in the delay of the reset synchronizer (two
+       ``pclk`` cycles after the release) waits with ``apb_pready`` low until the synchronizer
+       has released, and then completes with one wait state. It sees reset values.
    * - slice reset alone (power sequence)
      - Clears the slice and, in the top, its receive entries and credit counts. A refill that
        returns for a slice in reset is discarded. Other slices and the engine are not affected.
@@ -521,6 +526,33 @@ Resets
 No port accepts a transfer while the logic behind it is in reset. ``req_ready`` and ``rsp_valid``
 are 0 while the slice is in reset, the AXI valid and ready outputs are 0 while the ``clk`` domain
 is in reset, and ``apb_pready`` is 0 while the ``pclk`` domain is in reset.
+
+Timing bounds
+-------------
+
+The testbench checks the ports against these bounds, and the design must keep them. Edges are
+rising edges of ``clk`` unless the row names ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Bound
+   * - ``rst_n`` falls
+     - every ``req_ready`` and ``rsp_valid`` is 0 from the 4th edge after the fall
+   * - ``rst_n`` released
+     - no request is accepted and every ``rsp_valid`` is 0 for 18 edges after the release
+   * - ``rst_n`` low and released
+     - the AXI valid outputs are 0 while ``rst_n`` is low and for 2 edges after the release
+   * - ``CTRL.ENABLE`` written
+     - ``req_ready`` follows within 8 cycles after the APB access completes
+   * - ``presetn`` alone falls
+     - every ``req_ready`` is 0 within 80 cycles
+   * - counter read
+     - completes within 8 ``pclk`` cycles while ``clk`` runs
+   * - other APB access
+     - no wait state, except the one after ``presetn`` described above
 
 
 Where requests meet
@@ -533,7 +565,8 @@ Where requests meet
    * - Case
      - Outcome
    * - Both ports name one slot in one cycle
-     - Port 0 is applied first, and port 1 sees its result. A pop on port 1 after a push on port 0
+     - Port 0 is applied first, and port 1's operation one cycle later, so it sees port 0's
+       result. A pop on port 1 after a push on port 0
        returns the entry just pushed (``entry1`` for a push two). Each pop is answered on its own
        port.
    * - Push and pop of one slot in one cycle
@@ -556,7 +589,10 @@ Where requests meet
        frees in the next cycle.
    * - Refill write and spill read in one cycle
      - The refill write takes the four banks, and the spill read follows in a later cycle before
-       the push that caused it writes.
+       the push that caused it writes. A push whose spill read has been granted writes in the
+       next cycle, ahead of a refill write.
+   * - Refill response for a slot with no parked pop
+     - The slice discards the block and returns its ``fill_rsp_credit``. The slot is unchanged.
    * - Writes to one address
      - Issued with one ID in the order the blocks entered the engine. A refill waits for the
        youngest of them.
@@ -564,7 +600,7 @@ Where requests meet
      - Changes only the APB registers. Traffic, and a busy commit, use the committed record until
        the next commit.
    * - ``CTRL.ENABLE`` cleared during traffic
-     - ``req_ready`` falls within 8 ``clk`` cycles. Accepted operations complete and their
+     - ``req_ready`` falls (see Timing bounds). Accepted operations complete and their
        responses are delivered.
    * - ``COMMIT`` during traffic
      - Refused with ``apb_pslverr`` while ``CTRL.ENABLE`` is 1. With ``CTRL.ENABLE`` at 0 the

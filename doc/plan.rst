@@ -3,7 +3,7 @@ Vinca-RSM Specification
 =======================
 
 Vinca-RSM holds the BVH traversal stacks of one ray-tracing unit. Every shader core of a
-64-core GPU has one such unit with up to 256 rays in flight, and each ray needs a stack of the
+64-core GPU has one such unit with up to 192 rays in flight, and each ray needs a stack of the
 BVH nodes that it still has to visit. The traversal pipeline pushes nodes onto these stacks and
 pops them back at up to eight operations a cycle. A stack that grows past its on-chip depth
 spills its oldest entries to the L1 over AXI and gets them back when the ray pops down to them.
@@ -18,11 +18,12 @@ specified in *Vinca-RSM Interface*.
 =================== ======= ====================================================================
 Parameter           Value   Meaning
 =================== ======= ====================================================================
-``SLOTS``           64      ray slots per slice (48 to 64 allowed, set after the first synthesis)
-``DEPTH``           16      on-chip stack depth, ``4 * floor(256 / SLOTS)``
-``ROWS``            4       rows of a slot in each bank, ``DEPTH / 4``
+``SLOTS``           48      ray slots per slice, set by the first synthesis (see Slot count)
+``DEPTH``           20      on-chip stack depth, ``4 * floor(256 / SLOTS)``
+``ROWS``            5       rows of a slot in each bank, ``DEPTH / 4``
 ``MAX_BLOCKS``      16      largest number of spilled blocks of a slot
 ``RQ_DEPTH``        16      replay queue entries of a slice
+``RESPONSE_BUFFER`` 6       response buffer entries of a port, ahead of its output register
 ``SPILL_BUF``       2       spill buffer blocks of a slice
 ``SPILL_RX``        2       top receive entries for one slice's spill channel
 ``FILL_REQ_RX``     2       top receive entries for one slice's refill requests
@@ -39,17 +40,19 @@ Entries, banks and blocks
 An entry is 64 bits, with the node offset in bits 31:0 and the FP32 entry distance in bits
 63:32. Each slice stores its stacks in four banks of ``fakeram_256x64`` (256 words of 64 bits,
 single port). Stack position ``p`` (0 to ``DEPTH - 1``) of slot ``n`` is held in bank
-``p mod 4`` at address ``n * ROWS + p div 4``. The two entries of a two-entry push therefore
-land in different banks, and a row of four positions is spread over all four banks.
+``p mod 4`` at address ``n * ROWS + p div 4``. With 48 slots of five rows, words 240 to 255 of
+each bank are unused. The two entries of a two-entry push land in different banks, and a row
+of four positions is spread over all four banks.
 
 The stack is circular over its ``DEPTH`` positions. Its bottom moves by whole rows only, so a
 spilled or refilled block is one row read from or written to all four banks in one cycle. In a
 256-bit block the entry of bank ``k`` is at bits ``64k+63:64k``, and bits 63:0 hold the oldest
 entry of the row.
 
-Each slot has a pointer entry in flops: the top position (4 bits), the on-chip count (0 to
+Each slot has a pointer entry of 16 flops: the bottom row (3 bits), the on-chip count (0 to
 ``DEPTH``, 5 bits), the number of spilled blocks (0 to 16, 5 bits), a restart flag, a
-refill-pending flag and the port of the parked pop.
+refill-pending flag and the port of the parked pop. The top entry is at position
+``4 * bottom + count - 1``, taken modulo ``DEPTH``.
 
 Operations and statuses
 -----------------------
@@ -77,23 +80,25 @@ An operation accepted in cycle ``t`` moves through these stages.
 ========= ========== ===========================================================================
 Cycle     Stage      Work
 ========= ========== ===========================================================================
-t         accept     valid and ready meet, and the operands go into flops from the pins
+t         accept     valid and ready meet, and the operands go into the accept registers
 t+1       pointer    read the slot's pointers, apply the operation and write them back
-t+2       schedule   bank conflict check, with the winners loaded into the bank command flops
+t+2       schedule   grant the banks, with the winners loaded into the bank command flops
 t+3       memory     command flops drive the SRAM pins, which sample at the end of the cycle
 t+4       return     read data (218 ps clock to output, typical view) crosses to its port
-t+5       respond    ``rsp_valid`` with the popped entry
+t+5       respond    ``rsp_valid`` with the answer
 ========= ========== ===========================================================================
 
 The pointer stage is the one loop that cannot be pipelined. A slot's new pointers must reach
-the next operation on that slot in the following cycle, and port 1 sees the result of port 0
-when both name one slot. The stage therefore holds only the table read, the update and the
-forwarding. The conflict check is registered before the SRAM address, so the loop and the
-check never share a path.
+the next operation on that slot in the following cycle, so the stage holds only the table read,
+the update and the forwarding. When both ports hand over operations of one slot in one cycle,
+port 1's operation enters the pointer stage one cycle after port 0's, and the stage never
+applies two updates to one slot in a cycle. The bank grant is registered before the SRAM
+address, so the loop and the grant never share a path.
 
-A pop that hits an on-chip entry without a bank conflict answers 5 cycles after its accept.
-The limit is 9 cycles, so up to four stages can be added for timing without a change to the
-ports.
+A pop that meets no bank conflict, no held operation and no refill is answered from the
+respond stage, whether with NODE, EMPTY or RESTART. Its latency is defined in *Vinca-RSM
+Interface*, section Pop latency. Up to four stages can be added for timing before the latency
+reaches its limit, and none has been added.
 
 Ordering
 --------
@@ -110,10 +115,8 @@ Spill, drop and restart
 
 A push that would take the on-chip count above ``DEPTH`` first moves the bottom row out. It
 spills the row when the spill buffer has a free entry (stored plus reserved blocks below 2) and
-the slot holds fewer than ``BLOCKS`` spilled blocks. The pointer stage reserves the spill buffer
-entry, and the row is read from all four banks into it before the push writes. The block then
-leaves on the spill channel with its slot and block index, which is the spilled count before
-the spill.
+the slot holds fewer than ``BLOCKS`` spilled blocks. The block leaves on the spill channel with
+its slot and block index, which is the spilled count before the spill.
 
 Otherwise the slice drops the row. It discards the row and every spilled block of the slot,
 sets the spilled count to 0 and sets the restart flag. Pops then return the remaining entries
@@ -125,38 +128,19 @@ Refill
 
 A pop that finds no entry on chip while the slot has spilled blocks parks in the pointer table.
 It sets the refill-pending flag, records its port and requests block ``spilled - 1``. The slice
-holds that request while its own spill buffer still contains a block of the same slot, to avoid
-a read of the L1 before the block is written (design review, R3).
+holds that request while its own spill buffer may still contain a block of the same slot, to
+avoid a read of the L1 before the block is written (design review, R3).
 
-The refill block is written as one row to the four banks with the highest bank priority. The
-slot's pointers become a count of 3 and ``spilled - 1``, and the parked pop is answered
-directly from the top entry of the block (bits 255:192) with NODE. A parked pop therefore takes
-no replay queue entry. A refill that returns with its error bit set answers the parked pop
-RESTART and clears the slot (count, spilled blocks and restart flag all 0).
+The refill block is written as one row to the four banks. The slot's pointers become a count
+of 3 and ``spilled - 1``, and the parked pop is answered directly from the top entry of the
+block (bits 255:192) with NODE. A parked pop therefore takes no replay queue entry. A refill
+that returns with its error bit set answers the parked pop RESTART and clears the slot (count,
+spilled blocks and restart flag all 0).
 
 The traversal pipeline sends no operation for a ray while a pop of that ray is outstanding. If
-it does and the pop is parked, the operation is held unapplied in the replay queue. After the
-refill has been written, the held operations of that slot are applied in the order in which
-they were accepted. Other slots are not affected, but the held entries reduce the credits of
-that slice until they drain.
-
-Credits for ready
------------------
-
-``req_ready`` is a flop output and is the same on both ports of a slice. It is 1 in a cycle
-only if all of these held in the cycle before:
-
-* the slice is out of reset and ``cfg_enable`` is 1,
-* ``Q + A + P + S + 2 <= RQ_DEPTH``, where ``Q`` is the number of replay queue entries and
-  ``A``, ``P`` and ``S`` are the operations in the accept, pointer and schedule stages,
-* ``R + F + 2 <= RSP_DEPTH``, where ``R`` is the number of responses held in the response
-  buffer and ``F`` is the number of pops in flight, parked and held pops included.
-
-The two extra entries cover the operations that can be accepted in the cycle in which the count
-is taken. An operation in the schedule stage can still lose its bank, which is why it is
-counted (design review, case 3). With six operations in those three stages, the replay queue admits new
-work while it holds up to 8 entries. ``RSP_DEPTH`` is set by the slice RTL and entered in section Slice
-micro-architecture.
+it does and the pop is parked, the operation is held unapplied in the replay queue and applied
+after the refill, in the order of acceptance. Other slots keep their order and data, but the
+held entries reduce the credits of that slice until they drain.
 
 Registered slice boundary
 -------------------------
@@ -183,6 +167,126 @@ same reset signal on its always-on side.
 
 The traversal ports are not part of this boundary. ``trv_rspP_ready`` may drive the load enable
 of the response output register directly.
+
+
+Slice micro-architecture
+========================
+
+Pipeline registers and forwarding
+---------------------------------
+
+The accept registers hold two lanes. Lane 0 takes port 0's operation, or port 1's operation
+one cycle late when both ports named one slot. Lane 1 takes port 1's operation, a refill block
+from the refill buffer, or a held operation that the replay queue hands back. Both lanes name
+one slot only when lane 1 carries a refill or a held operation, and lane 0's operation is then
+held behind it.
+
+The pointer stage reads the table for both lanes and registers its results. The table itself is
+written one cycle later, so the results of the last two cycles are forwarded over the table
+read. The loop runs from the result registers through one lane's update, and the table read
+stays outside it. The results go into the schedule registers, which are also the format of a
+replay queue entry.
+
+Grant order
+-----------
+
+In the schedule stage the requests are granted in this order:
+
+1. a finishing push, which is the write of a push whose spill read was granted in the cycle
+   before,
+2. the refill write,
+3. the replay head,
+4. lane 0,
+5. lane 1,
+6. the second replay head.
+
+A request is granted when none of the requests above it has taken one of its banks or the
+answer path of its port in the memory stage. An operation also waits while an older operation
+of its slot waits in the replay queue or as a refill write. An operation of lane 0 or 1 that is
+not granted enters the replay queue. The second replay head never starts a spill read.
+
+Replay queue
+------------
+
+The replay queue has ``RQ_DEPTH`` entries. An age matrix records, for every pair of entries,
+which was written first. The two oldest entries that may be applied sit in head registers, so
+the schedule stage starts from flops. One read port finds the next oldest entry, or hands a
+held operation back to lane 1. Both schedule-stage operations are written into free entries before the grant
+is known, and only their valid bits wait for it. The occupancy is counted from the valid bits,
+so the credit rule below does not wait for the grant.
+
+Credits for ready
+-----------------
+
+Each port has its own ``req_ready``, and each is a flop output. It is 1 in a cycle only if
+all of these held in the cycle before:
+
+* the slice is out of reset and ``cfg_enable`` is 1,
+* ``Q + L + S + H + 2 <= RQ_DEPTH``, where ``Q`` is the number of replay queue entries, ``L``
+  the operations in the accept registers, ``S`` the operations in the schedule registers and
+  ``H`` the handshakes of that cycle on both ports,
+* ``O + p - c + 1 <= RESPONSE_BUFFER + 1`` on each port, where ``O`` is the number of pops
+  that the port has accepted and whose response has not been taken (parked and held pops
+  included), ``p`` is 1 when the port accepts a pop in that cycle and ``c`` is 1 when a
+  response is taken from it in that cycle.
+
+The readies also fall for one cycle after the two ports hand over operations of one slot, and
+``req1_ready`` alone when lane 1 takes a refill or a held operation. *Vinca-RSM Interface*,
+section Requests, gives both cases.
+
+The two extra replay entries cover the operations that can be accepted in the cycle in which
+``req_ready`` is still 1 from the count before. An operation in the schedule registers can still
+lose its bank, which is why it is counted (design review, case 3). With six operations in the
+accept and schedule registers and at the ports, the queue admits new work while it holds up to
+8 entries.
+
+Response buffers
+----------------
+
+Each port has a response output register behind a response buffer of ``RESPONSE_BUFFER``
+entries, so a port holds up to 7 answers. An answer goes straight into the output register when
+the buffer is empty and the register is free or being read, and otherwise into the buffer. ``trv_rspP_ready`` drives
+the load enable of the output register.
+
+Spill read and drop
+-------------------
+
+The pointer stage reserves a spill buffer entry for an overflowing push and moves the slot's
+bottom row up by one. The spill read is the push's own first step and keeps the slot's order.
+When the push is granted, the bottom row is read from all four banks into the spill buffer, and
+the push's write follows in the next cycle ahead of every other request. The buffer's head
+block is offered on the spill channel whenever the slice holds a spill credit.
+
+A dropped row needs no bank access. The pointer stage moves the bottom row up, sets the spilled
+count to 0 and sets the restart flag, and the push writes as usual.
+
+Refill requests and injection
+-----------------------------
+
+The slice requests the refill of the lowest-numbered slot that has a parked pop and no request
+sent yet. It picks the slot in one cycle, spends a request credit, and looks up the block index
+in the next. A slot's request is held while the spill buffer stores a block of that slot, and
+while any spill reservation is outstanding, because a reserved block does not yet carry its
+slot.
+
+A refill response is captured into a refill buffer of two blocks. Its head is injected into
+lane 1 when no refill write is waiting and the slot has no applied operation in the replay queue
+or the schedule registers. The decision is taken one cycle ahead and drops ``req1_ready`` for
+that cycle, and one injection is in flight at a time. In the pointer stage the refill sets the
+count to 3 and decrements the spilled count, or clears the slot on an error. The row write then
+waits in the refill write register, where only a finishing push comes before it. The write
+answers the parked pop on that pop's port with bits 255:192 of the block and NODE, or with
+RESTART and no bank write on an error. A refill response for a slot with no parked pop is
+discarded, and its credit is returned.
+
+Held operations
+---------------
+
+An operation from a port for a slot with a parked pop, or for a slot with older held operations
+still queued, enters the replay queue unapplied with its parked bit set. After the refill's
+pointer update, the held operations of that slot are handed back through lane 1, oldest first
+and one at a time, and applied. A held pop can park the slot again. Held entries count in the
+credit rule, so they slow every slot of the slice until the refill returns.
 
 
 Spill engine
@@ -236,7 +340,8 @@ sizes, burst rules and error handling are specified in *Vinca-RSM Interface*, se
 
 An error response on a refill returns the block to the slice with its error bit set. An error
 response on a spill write sets an error bit for that ray in the engine, and the next refill of
-that ray returns with its error bit set. Both answer the parked pop RESTART.
+that ray returns with its error bit set. Both answer the parked pop RESTART. When the engine
+clears the bit is given in *Vinca-RSM Interface*, section AXI.
 
 
 Configuration and commit
@@ -265,7 +370,7 @@ answers RESTART when it runs out of them.
 
 The slices see ``cfg_enable``, which is the synchronized ``CTRL.ENABLE`` AND the copy valid AND
 no commit in progress. ``COMMIT`` is refused while ``CTRL.ENABLE`` is 1, so a commit never meets
-operations that are being accepted.
+operations that are being accepted. It is also refused while the ``clk`` side is in reset.
 
 After ``rst_n`` alone the copy is invalid, and the ``clk`` side asks the ``pclk`` side for a
 reload. The ``pclk`` side answers with the committed record, never with register values that
@@ -441,29 +546,36 @@ Clock gates, SRAMs and synchronizers are instantiated through wrappers (``rsm_cl
 ``rsm_sram_256x64``, ``rsm_sram_64x64_2p``, ``rsm_sync2`` and ``rsm_reset_sync``).
 
 
+
 Floorplan
 =========
 
-The outline is a rectangle of about 3:1. The four slices stand in a row along the south edge
-in slice order, separated by channels of 5 µm. A channel of 5 µm separates the slice row from
-the top strip to the north. Along the south edge below the slices runs a band of eight VDD_RT
-rows (2.16 µm) that holds one ``BUFx2_ASAP7_75t_R`` for each traversal port bit. The band is
-placed in PD_RT by the UPF, so no always-on cell touches a traversal net (design review, R12).
+The four slices stand in a row along the south edge in slice order, and the top strip runs
+along the north edge. Along the south edge, 2.16 µm below the slices, runs a band of eight
+VDD_RT rows (2.16 µm) that holds one ``BUFx2_ASAP7_75t_R`` for each traversal port bit. The
+band is placed in PD_RT by the UPF, so no always-on cell touches a traversal net (design review,
+R12). The rows between the band and the strip are removed, so the slice row and its channels
+hold no top cells.
 
 Slice
    The banks are ``fakeram_256x64`` macros of 16.72 x 42 µm with all pins on one 42 µm edge on
-   M4. Two stand on the west edge mirrored (``MY``) with their pins facing east, and two on the
-   east edge (``R0``) with their pins facing west, each with a 2 µm halo. The crossbar and the
-   SRAM hold buffers sit in free rows along the pin edges. The pointer table and the request
-   stage sit in the south centre near the traversal pins, and the spill and refill logic in the
-   north centre near the pins to the engine.
+   M4. Two stand flush with the west core edge, mirrored (``MY``) with their pins facing east,
+   and two flush with the east core edge (``R0``) with their pins facing west. Each pair is
+   centred vertically with two halos between its banks. The banks sit flush with the core edge
+   because a row narrower than 14 µm beside a bank would get no tap cells, so each bank has its
+   2 µm halo on its inner sides only. The crossbar and the SRAM hold buffers sit in free rows
+   along the pin edges. The pointer table and the request stage sit in the south centre near
+   the traversal pins, and the spill and refill logic in the north centre near the pins to the
+   engine.
 
 Top strip
    The clamps, the spill input entries and the refill response registers run along the south
    edge of the strip above each slice, together with the slice clock gates. The eight
-   ``fakeregfile_64x64`` macros stand upright in the middle of the strip (see Top strip and
-   channels below). The AXI logic and the configuration copy sit north of them below the
-   ``m_axi_`` pins, and the APB registers and the sequencer at the west end.
+   ``fakeregfile_64x64`` macros stand upright in the middle of the strip in four pairs that
+   face each other across a pin channel, the refill return buffer west of the die centre and
+   the write-combining queue east of it (see Top strip and channels below). The AXI logic and
+   the configuration copy sit north of them below the ``m_axi_`` pins, and the APB registers
+   and the sequencer at the west end.
 
 ============ ==================================================================================
 Edge         Pins
@@ -483,38 +595,81 @@ checkerboard over the slices and VDD_AON and VSS over the strip.
 Sizes and margins
 =================
 
-Figures in this section are derived from the PDK's LEF and Liberty data. Those that rest on the
-typical-only SRAM views are marked as estimates. Measured figures are kept in the project's run
-records.
+Figures in this section are derived from the PDK's LEF and Liberty data or measured in the
+project's runs, and a measured figure names its run record where one holds it. Figures that
+rest on the typical-only SRAM views are estimates.
+
+Slot count
+----------
+
+The slot count could be set from 48 to 64, and it was chosen to bring a slice nearest the
+planned 24,000 cells. The same RTL was synthesized at both ends of the range (run record
+*Slice, slot count*), and it gave 40,349 cells after synthesis at 64 slots and 39,609 at 48.
+``SLOTS`` is therefore 48, and the unit holds 192 rays. The slot count moves the size far less
+than planned, because the pointer table is under 1,000 of the slice's 7,300 flops. The rest
+scales with the port and bank width: the accept, pointer and schedule registers carry two
+128-bit operations, each replay queue entry is about 150 bits wide, and each port has its
+response buffer.
+
+Cell counts
+-----------
+
+The planned sizes are corrected to the measured ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - Level
+     - First plan
+     - Corrected
+     - Measured in
+   * - slice, standard cells as placed, without taps
+     - 24,000
+     - about 38,500
+     - 38,468 at 48 slots (*Slice, slot count*)
+   * - top's own cells after synthesis
+     - 15,000
+     - about 34,500
+     - 34,484 (*Top, AXI inputs and the read-after-write compare*)
+   * - block, cell instances
+     - 111,000
+     - about 188,500
+     - four slices and the top
+
+The top's own cells comprise 8,674 flops, 4,934 inverters on flop outputs, 1,704 port buffers
+and 1,160 clamps. The inverters are there because ``DFFHQNx1_ASAP7_75t_R`` has only an
+inverted output. The block as now planned has about 188,500 cell instances and 24 macros,
+against about 111,000 cells in the requirements.
 
 Slice area
 ----------
 
 Slice utilization is 56%. It is defined once, as standard-cell area over the core area less the
-macros and their 2 µm halos. Standard-cell area counts taps, clock tree and repair buffers, and
-leaves out fill and decap. The banks are placed 2 µm inside the core edge, so each halo lies
-wholly in the core.
+macros and their halos. Standard-cell area counts taps, clock tree and repair buffers, and
+leaves out fill and decap.
 
 ====================================== ===================================================
 Term                                   Value
 ====================================== ===================================================
 one bank, ``fakeram_256x64``           16.72 x 42 µm = 702.24 µm²
-one bank with its halo                 20.72 x 46 µm = 953.12 µm²
-four banks with halos, ``A_macro``     3,812.5 µm²
-standard cells, ``A_std``              1.2 x ``A_scan``
-core, ``A_core``                       ``A_std / 0.56 + A_macro``
+one bank with its inner halos          18.72 x 46 µm = 861.12 µm²
+four banks with halos, ``A_macro``     3,444 µm²
+first scan netlist, ``A_scan``         5,257 µm² (64 slots)
+standard cells, ``A_std``              1.2 x ``A_scan`` = 6,308 µm²
+core, ``A_core``                       ``A_std / 0.56 + A_macro`` = 14,709 µm²
+core as built                          121.068 x 121.5 µm
+die as built                           123.228 x 123.66 µm (1.08 µm margin)
 ====================================== ===================================================
 
 ``A_scan`` is the standard-cell area of the first scan-inserted netlist, and the factor 1.2 is
-the allowance for growth, taps, the clock tree and repair buffers. The hold buffers at the SRAM
-inputs take about 2% of ``A_std`` (see Hold at the SRAM inputs). The measured ``A_scan`` and the
-resulting outline are entered here after the first synthesis.
+the allowance for growth, taps, the clock tree and repair buffers. Synthesis at 48 slots gives
+1.6% less cell area than at 64 (run record *Slice, slot count*), so the outline was kept. The hold buffers at the SRAM inputs take about 2% of
+``A_std`` (see Hold at the SRAM inputs).
 
-The core height is held near the two stacked banks of each side (2 x 46 µm = 92 µm, planned
-96 µm), and the width takes the rest of the area, which keeps the block near 3:1. As a planning
-estimate, 3,830 scan flops (1,396 µm²) and 16,700 logic cells of 0.13 µm² on average give
-``A_scan`` of about 3,610 µm², ``A_std`` of about 4,330 µm² and ``A_core`` of about
-11,550 µm², that is about 120 x 96 µm.
+At the first placement at 48 slots the utilization was 51.3%, and cells and macros covered
+58.4% of the core (run record *Slice, slot count*). The 56% target applies to the final
+database, after the clock tree and repair have used the growth margin.
 
 Top strip and channels
 ----------------------
@@ -522,10 +677,10 @@ Top strip and channels
 The ``fakeregfile_64x64`` is 8.36 x 28 µm with its 208 signal pins on one 28 µm edge on M4, and
 it obstructs M1 to M4 over its whole area. In a FinFET process the gate direction is fixed, so
 the macro may take only ``R0``, ``MX``, ``MY`` or ``R180``, and its pins face east or west. The
-macros therefore stand upright, 28 µm tall, in four pairs that face each other across an 8 µm pin
-channel. A pair with its outer halos is 2 + 8.36 + 8 + 8.36 + 2 = 28.72 µm wide, and the macro
-span is about 115 µm. The write-combining macros form the western pairs and the refill return
-macros the eastern pairs.
+macros therefore stand upright, 28 µm tall, in four pairs that face each other across a pin
+channel, and the pairs stand back to back with only their halos between them. The channel is
+set to 10.368 µm. Each macro is snapped to the 0.432 µm site grid, which widens the channel to
+10.648 µm as placed, with 4.6 µm between pairs. The span is 123.3 µm and is centred on the die.
 
 About 600 wires must cross the macro span east to west.
 
@@ -559,36 +714,45 @@ whole strip height ``H``, and M4 only outside the 28 µm of the macros. The glob
    T(H) = \frac{H - 28}{0.048} + \frac{H}{0.064}, \qquad
    0.75 \, T(H) \ge 1.5 \times 600 \;\Rightarrow\; T(H) \ge 1200 \;\Rightarrow\; H \ge 48.9\ \mu m
 
-======================================= ======== ======== ======= ========== ======
-Case                                    Strip    M4       M6      after 25%  used
-======================================= ======== ======== ======= ========== ======
-macros rotated (not legal)              38 µm    617      593     908        66%
-macros upright                          38 µm    208      593     601        100%
-macros upright (this specification)     50 µm    458      781     929        64%
-======================================= ======== ======== ======= ========== ======
+======================================= ========= ======== ======= ========== ======
+Case                                    Strip     M4       M6      after 25%  used
+======================================= ========= ======== ======= ========== ======
+macros rotated (not legal)              38 µm     617      593     908        66%
+macros upright                          38 µm     208      593     601        100%
+macros upright (as placed)              49.68 µm  451      776     920        65%
+======================================= ========= ======== ======= ========== ======
 
-The strip is 50 µm high, which is also one bump pitch. At the macro span it holds, from south to
-north, a 6 µm band for clamps, input entries and slice clock gates, the lower halo of 2 µm, the
-28 µm macros, the upper halo of 2 µm and a 12 µm band for the AXI logic.
+The strip is 49.68 µm high, 184 rows of 0.27 µm. The macros are centred in it with their lower
+edge at y = 131.76 µm, which leaves 11.07 µm below them for the clamps, the input entries and
+the slice clock gates and 10.61 µm above them for the AXI logic, each including a 2 µm halo.
 
-Channels are 5 µm between slices and between the slice row and the strip, against a limit of
-10 µm. The slice buses run straight north through the channel on vertical layers, and nothing
+The channels are 5.184 µm between slices and 5.13 µm between the slice row and the strip,
+against a limit of 10 µm. The slice pitch is rounded up to the 0.432 µm grid so that the
+slices' M5 pins stay on the top's M5 tracks, and the channel to the strip is rounded up to whole
+rows. The slice buses run straight north through the channel on vertical layers, and nothing
 runs along a channel except power.
 
 Outline
 -------
 
-========== ======================================== ==================================
-Dimension  Formula                                  Planning estimate
-========== ======================================== ==================================
-width      ``4 * W_slice + 3 * 5 µm``               4 x 120 + 15 = 495 µm
-height     ``2.16 + H_slice + 5 + 50 µm``           2.16 + 96 + 5 + 50 = 153 µm
-aspect                                              3.2:1
-========== ======================================== ==================================
+The top's outline follows from the slice's LEF by a fixed rule. The top as placed so far (run
+record *Top, AXI inputs and the read-after-write compare*) used a scratch slice of
+104.976 x 110.16 µm. The width is rounded up to the 0.432 µm grid. The same rule applied to
+the slice as built gives the last column, which has not yet been placed.
 
-The slice pitch (about 125 µm) is not a multiple of the 100 µm bump period, so the bump pattern
-differs between slices. Slice IR drop is analysed at the worst of its four bump offsets (design
-review, R13).
+========== ============================================= ====================== ======================
+Dimension  Rule                                          As placed              Slice as built
+========== ============================================= ====================== ======================
+width      ``2 x 1.296 + 3 x pitch + W_slice``           438.048 µm             511.056 µm
+height     ``1.08 + 2.16 + 2.16 + H_slice + channel +    171.45 µm              184.95 µm
+           49.68 + 1.08``
+aspect                                                   2.55:1                 2.76:1
+========== ============================================= ====================== ======================
+
+Both are short of the 3:1 in the requirements, because the slice came out nearly square. The
+slice pitch (110.16 µm as placed, 128.304 µm with the slice as built) is not a multiple of the
+100 µm bump period, so the bump pattern differs between slices. Slice IR drop is analysed at the
+worst of its four bump offsets (design review, R13).
 
 IR drop
 -------
@@ -733,14 +897,16 @@ early clocking the same paths would miss hold by about 55 ps.
 ``pclk`` enters at the west edge and reaches only the APB registers, the handshake and their
 synchronizers.
 
+
 Queues and credits
 ------------------
 
 ============================ ============ ================================================================
 Item                         Size         Derivation
 ============================ ============ ================================================================
-replay queue                 16           8 stored entries, 6 in the accept, pointer and schedule stages and
-                                          2 at the ports, to be confirmed by ``ops_per_cycle`` of ``workload``
+replay queue                 16           8 stored entries, 6 in the accept and schedule registers and at
+                                          the ports, and 2 more (see Credits for ready)
+response buffer              6 a port     with the output register, 7 answers a port
 spill buffer                 2            one block leaving and one being read, and a third overflow drops
 receive entries              2 each       a credit round trip of about 4 cycles allows 0.5 blocks a cycle
                                           to one slice, against 0.25 when AXI is shared by four slices
@@ -749,7 +915,7 @@ refill tags and return       64           one return block reserved for each tag
 pop latency                  5 cycles     against a limit of 9, leaving four stages for timing
 ============================ ============ ================================================================
 
-The credit round trip is an estimate until the slice and top RTL are complete.
+The credit round trip of 4 cycles is an estimate and has not been measured on the RTL.
 
 
 Verification figures
@@ -767,49 +933,132 @@ The run ``latency`` prints ``FIGURE pop_latency_cycles N``, the longest latency 
 that hit on-chip entries, as defined in *Vinca-RSM Interface*, section Pop latency. Sign-off reads
 it as ``bench_max_pop_latency_cycles``, at most 9.
 
+The testbench has twelve runs: ``workload``, ``latency``, ``conflict``, ``wstall``, ``replay``,
+``blocks``, ``axi_error``, ``commit``, ``reset``, ``power``, ``backpressure`` and ``random``
+(seed 7). All of them pass their own checks through sign-off's bench check, in about 7 s of
+simulation. The figures are these.
+
+======================= ========================= ============ ==========
+Figure                  Run                       Result       Limit
+======================= ========================= ============ ==========
+``ops_per_cycle``       ``workload``              5.549        at least 6
+``pop_latency_cycles``  ``latency``               5            at most 9
+power window            ``workload``              1542.1 to
+                                                  4875.1 ns
+======================= ========================= ============ ==========
+
+The throughput misses its limit. Runs of ``workload`` so far have given 5.5 to 5.7 operations a
+cycle. In the peak window AXI W carries only 0.47 beats a cycle while ``wready`` is high and many
+rows drop, writes almost never combine into bursts, and ``req_ready`` is low on about 29% of
+port-cycles. The cause is not yet known. In the drain phase of ``replay`` the slices accept 2.6
+operations a cycle with L1 reads of 60 to 300 cycles, and 3.7 with reads of 8 to 40 cycles.
+
 
 Model checking
 ==============
 
-The spill and refill protocol and the slice pipeline are checked in Murphi before their RTL is
-written (``make model``). The message model covers a slice, the engine and AXI with unbounded
-delays. The pipeline model covers the slice cycle by cycle, with its pointer table, replay queue,
-spill buffer and credit counters. Each runs at the smallest size at which requests collide. The
-results, what each model leaves out and the decisions taken while writing them are added here
-when the models have run. Each counterexample becomes a testbench run.
+The spill and refill protocol and the slice pipeline are checked in Murphi. ``make model``
+compiles each model with rumur, stops any run after five minutes, and takes about 7.5 minutes
+in all. It is not part of CI. Every run below passes, and ``pipeline_old_credit`` passes by
+reporting the overflow that it must find.
 
+The message model covers one slice, the engine and AXI with unbounded delays. It checks that
+every refill returns the data last written, that each parked pop gets one refill, that no
+receive entry overflows and no credit is lost, and that no state deadlocks. The pipeline model
+covers the slice cycle by cycle, with its pointer table, replay queue, response buffers, spill
+buffer and credit counters. It checks every answer and the pointers against a reference stack,
+the order of each slot's operations, and the replay queue, response buffers and spill buffer
+against overflow.
 
-Slice micro-architecture
-========================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
 
-This section records the register-level structure of the slice as built. Until the slice RTL is
-complete it states the rules that the structure must follow.
+   * - Run
+     - Size
+     - States
+     - Time
+   * - ``spill_two_slots``
+     - message model: one slice, two slots, ``BLOCKS`` 1, spill buffer 2, receive entries 2 on
+       each channel, write-combining queue 2, one burst awaiting B, two tags
+     - 4,960,016
+     - 196 s
+   * - ``spill_two_blocks``
+     - message model: one slot, ``BLOCKS`` 2, with commits that switch between 1 and 2
+     - 258,464
+     - 19 s
+   * - ``pipeline``
+     - pipeline model for data and order: two slots, two banks, ``DEPTH`` 4, ``BLOCKS`` 1, replay
+       queue 4, response buffer 3 a port, every start height, at most 3 operations
+     - 4,943,825
+     - 158 s
+   * - ``pipeline_credit``
+     - pipeline model where the replay credit binds: replay queue 3, response buffer 8, at most
+       5 operations, any traffic
+     - 2,228,871
+     - 51 s
+   * - ``pipeline_old_credit``
+     - as ``pipeline_credit`` with the credit rule that leaves out the schedule stage, which
+       must report the replay queue overflow
+     - overflow at about 1.1 million
+     - 22 s
 
-Pipeline registers and forwarding
----------------------------------
+What the models leave out
+-------------------------
 
-The six stages are those of the table in section Slice pipeline. The pointer stage forwards a
-slot's new pointers to an operation on the same slot in the next cycle, and from port 0 to port 1
-within a cycle. Any further stage added for timing is listed here with the latency it adds.
+The message model has one slice, so the arbitration between slices is not exercised. A credit
+returns in the step that frees its entry, the spill buffer takes a row in one step, the L1
+updates its memory when it sends B, and one write burst at a time awaits its response. The
+restart flag, the ``first`` bit, the resets, power-down and the APB side of the commit are not
+modelled. Its liveness property shows that the engine can drain and answer every parked pop,
+not that it must.
 
-Bank priority
--------------
+The pipeline model has two banks, not four, so a row and a block hold two entries, and
+``BLOCKS`` is 1 with a bounded number of operations. The engine is reduced to one stored block
+for each slot, which answers a refill request after any delay, with or without an error. The
+memory and return stages are merged. ``first``, ``cfg_flush``, ``cfg_enable`` and reset are
+left out, and data is checked with one marked entry. It has no deadlock or liveness check,
+because rumur's liveness check did not finish at this size.
 
-In the schedule stage a refill write takes all four banks first, then a spill read, then the
-replay queue oldest first, then port 0 and then port 1. An operation that loses a bank goes to
-the replay queue.
+Neither model reaches a ``BLOCKS`` change that aliases one slot's blocks onto another's, so the
+drain rule of the commit is not checked by the models. The testbench run ``commit`` covers it.
 
-Held operations
----------------
+Counterexamples and rules
+-------------------------
 
-An operation for a slot with a parked pop enters the replay queue marked as held and is not
-applied to the pointers. The queue skips held entries when it chooses the oldest entry to serve.
-When the refill of that slot has been written, its held entries become eligible and are applied
-in the order of acceptance.
+Each counterexample found while the models were written set a rule, which the RTL follows, and
+became a testbench run.
 
-Response buffer
----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
 
-Each port has a response output register behind a response buffer. ``RSP_DEPTH``, the total
-number of response entries that the credit rule in section Credits for ready counts, is set by
-the slice RTL.
+   * - Counterexample
+     - Rule
+     - Testbench runs
+   * - A replay credit that leaves out the schedule stage overflows the queue. A parked pop and a
+       held push and pop of its slot sit in the queue, the old count raises ``req_ready``, and a
+       refill write takes every bank, so the queue needs one more entry.
+     - The credit counts the schedule stage (see Credits for ready).
+       ``pipeline_old_credit`` keeps the counterexample.
+     - ``replay``
+   * - Without the slice's hold on the refill request (design review, R3), a refill reads stale
+       data from the L1.
+     - The slice holds a slot's request while its spill buffer may contain a block of that slot.
+     - ``wstall``
+   * - A read-after-write check that leaves out the input registers and the arbiter stage lets a
+       refill read stale data.
+     - The engine checks every stage and waits until no write of the block remains.
+     - ``wstall``, ``random``
+   * - A refill sent into the pointer stage while an older operation of the same slot is still
+       queued breaks the order of responses. It needs traffic that breaks the rule of one pop
+       outstanding for each ray.
+     - A refill is injected only when its slot has no applied operation in the replay queue or
+       the schedule registers.
+     - ``conflict``, ``backpressure``
+
+Two more points were settled while the models were written. The spill read is the spilling
+push's own first step and keeps the slot's order, rather than a separate request of higher
+priority (see Spill read and drop). The models also showed that the held operations of a
+parked slot slow every slot of the slice (see Held operations), which costs throughput but not
+correctness.
