@@ -6,6 +6,7 @@ SLICE_RESULTS = $(SLICE_WORK)/results/asap7/rsm_slice/base
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/rsm_slice/base
 SLICE_HASHES = $(SLICE_WORK)/hashes/rsm_slice
 SLICE_PLACED_ODB = $(SLICE_RESULTS)/3_place.odb
+SLICE_ABSTRACT_ODB = $(SLICE_PLACED_ODB)
 
 # Pin the thread count, because placement and repair depend on it.
 SLICE_THREADS := 8
@@ -42,7 +43,11 @@ define slice_stage
 	fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-image
+# One view session on the abstract's database
+# $(1) script, $(2) log name
+slice_view = run RUN_SCRIPT=$(abspath flow/common/$(1)) RUN_LOG_NAME_STEM=$(2) VIEW_ODB=$(SLICE_ABSTRACT_ODB)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-image slice-abstract
 
 slice-synth:
 	$(call slice_stage,synth,$(SLICE_SYNTH_INPUTS),/dev/null,$(SLICE_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -54,6 +59,22 @@ slice-place: slice-floorplan
 	$(call slice_stage,place,$(SLICE_PLACE_INPUTS),$(SLICE_HASHES)/floorplan.sha256,$(SLICE_PLACED_ODB),do-place)
 	$(MAKE) --no-print-directory slice-check
 
+# Write the abstract for the top
+# The LEF and each corner's timing model come from sessions of their own. The top's flow times
+# with the slow and fast models, and sign-off also reads the typical one for power.
+slice-abstract: slice-place
+	$(call slice_stage,abstract,flow/common/write_abstract.tcl,$(SLICE_HASHES)/place.sha256,$(SLICE_RESULTS)/rsm_slice.lef,\
+	  $(call slice_view,write_abstract.tcl,4_abstract) VIEW_LEF=$(SLICE_RESULTS)/rsm_slice.lef)
+	$(call slice_stage,model_slow,flow/common/write_model.tcl constraints/rsm_slice/model.sdc,$(SLICE_HASHES)/place.sha256,\
+	  $(SLICE_RESULTS)/rsm_slice_slow.lib,$(call slice_view,write_model.tcl,4_model_slow) VIEW_CORNER=slow \
+	  VIEW_SDC=$(abspath constraints/rsm_slice/model.sdc) VIEW_LIB=$(SLICE_RESULTS)/rsm_slice_slow.lib)
+	$(call slice_stage,model_fast,flow/common/write_model.tcl constraints/rsm_slice/model.sdc,$(SLICE_HASHES)/place.sha256,\
+	  $(SLICE_RESULTS)/rsm_slice_fast.lib,$(call slice_view,write_model.tcl,4_model_fast) VIEW_CORNER=fast \
+	  VIEW_SDC=$(abspath constraints/rsm_slice/model.sdc) VIEW_LIB=$(SLICE_RESULTS)/rsm_slice_fast.lib)
+	$(call slice_stage,model_typical,flow/common/write_model.tcl constraints/rsm_slice/model.sdc,$(SLICE_HASHES)/place.sha256,\
+	  $(SLICE_RESULTS)/rsm_slice_typical.lib,$(call slice_view,write_model.tcl,4_model_typical) VIEW_CORNER=typical \
+	  VIEW_SDC=$(abspath constraints/rsm_slice/model.sdc) VIEW_LIB=$(SLICE_RESULTS)/rsm_slice_typical.lib)
+
 # Check the placed slice against its constraints, macros and supplies
 slice-check:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) \
@@ -61,5 +82,6 @@ slice-check:
 
 # Write a picture of the placed slice
 slice-image:
+	@mkdir -p $(abspath $(BUILD_DIR))/images
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_image.tcl) \
-	  RUN_LOG_NAME_STEM=3_image IMAGE_ODB=$(SLICE_PLACED_ODB) IMAGE_FILE=$(abspath $(BUILD_DIR))/rsm_slice_placed.png
+	  RUN_LOG_NAME_STEM=3_image IMAGE_ODB=$(SLICE_PLACED_ODB) IMAGE_FILE=$(abspath $(BUILD_DIR))/images/rsm_slice_placed.png

@@ -17,6 +17,9 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # The slice abstract: its LEF and a Liberty view for each corner, from the slice flow's results.
 TOP_SLICE_VIEWS ?= $(SLICE_RESULTS)
+
+# Build the slice abstract first, unless views from elsewhere are named
+TOP_SLICE_TARGET ?= $(if $(filter $(SLICE_RESULTS),$(TOP_SLICE_VIEWS)),slice-abstract)
 TOP_SLICE_FILES = $(addprefix $(abspath $(TOP_SLICE_VIEWS))/,rsm_slice.lef rsm_slice_slow.lib rsm_slice_fast.lib)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -30,8 +33,8 @@ TOP_SETTINGS = flow/rsm_top/config.mk flow/rsm_top.mk constraints/rsm_top/func.s
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SETTINGS) flow/common/synth.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(addprefix flow/rsm_top/,outline.tcl floorplan.tcl macros.tcl \
   tapcell.tcl pdn.tcl pdn_post.tcl supplies.tcl)
-TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/rsm_top/ports.tcl
-TOP_REPAIR_INPUTS = $(TOP_SETTINGS)
+TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(addprefix flow/rsm_top/,ports.tcl reconnect.tcl supplies.tcl)
+TOP_REPAIR_INPUTS = $(TOP_SETTINGS) $(addprefix flow/rsm_top/,clamps.tcl reconnect.tcl supplies.tcl)
 
 # Run a stage when the content of its inputs has changed
 # $(1) stage, $(2) inputs, $(3) hash of the stage before, $(4) output, $(5) ORFS targets
@@ -50,7 +53,7 @@ endef
 
 .PHONY: top-synth top-floorplan top-place top-repair top-check top-image top-route-estimate
 
-top-synth:
+top-synth: $(TOP_SLICE_TARGET)
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),/dev/null,$(TOP_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
 
 top-floorplan: top-synth
@@ -75,5 +78,6 @@ top-route-estimate: top-repair
 
 # Write a picture of the placed top
 top-image:
+	@mkdir -p $(abspath $(BUILD_DIR))/images
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_image.tcl) \
-	  RUN_LOG_NAME_STEM=3_image IMAGE_ODB=$(TOP_PLACED_ODB) IMAGE_FILE=$(abspath $(BUILD_DIR))/rsm_top_placed.png
+	  RUN_LOG_NAME_STEM=3_image IMAGE_ODB=$(TOP_PLACED_ODB) IMAGE_FILE=$(abspath $(BUILD_DIR))/images/rsm_top_placed.png

@@ -28,6 +28,11 @@ output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
+# Clock: a sink of the top's clock tree, whose buffers are BUFx4 or stronger
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
 # Engine, configuration, event and test ports: flop to flop across the channel, split evenly
 [[timing.port]]
 name = "*"
@@ -37,11 +42,17 @@ output_ns = [0.0, 0.540]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
-# Shift: only the chains move, at 100 MHz
+# Shift: only the chains move, at 100 MHz; inputs are held as in functional mode
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.020, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+# Power over the spill-saturated phase of the workload run
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

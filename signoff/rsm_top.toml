@@ -14,6 +14,16 @@ model = ["rtl/macro_models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.v"]
 
+# The stack slice, hardened by its own flow; its abstract is written from the placed slice for now
+[[macro]]
+name = "rsm_slice"
+lef = "build/orfs/results/asap7/rsm_slice/base/rsm_slice.lef"
+
+[macro.lib]
+slow = "build/orfs/results/asap7/rsm_slice/base/rsm_slice_slow.lib"
+fast = "build/orfs/results/asap7/rsm_slice/base/rsm_slice_fast.lib"
+typical = "build/orfs/results/asap7/rsm_slice/base/rsm_slice_typical.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rsm_top/func.sdc"]
@@ -25,3 +35,63 @@ sdc = ["constraints/rsm_top/iso.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rsm_top/shift.sdc"]
+
+# Port budgets beyond the specification's
+
+# Scan ports: a quarter of the clock period, like the chains' own SDC budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "iso"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# Shift: only the chains move at 10 ns, and every other port keeps its functional budget
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "trv*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+
+# Resets in shift: driven by the tester, inside the one clk period crossing bound
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 0.250]
+
+# Clocks: the chip's clock buffers
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# Every other port: a flop or buffer of the neighbouring block, a few microns away
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Power over the spill-saturated phase of the workload run
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

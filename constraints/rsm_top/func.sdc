@@ -15,6 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Port loads and drivers
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {trv* m_axi_* apb_* pwr_* rst_n presetn scan_in*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -15,6 +15,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Port loads and drivers
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {trv* m_axi_* apb_* pwr_* rst_n presetn scan_in*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -73,9 +74,11 @@ set_output_delay {*}$register_clock -min 0 $register_scan_output
 
 # Resets
 # In shift the resets pass their synchronizers and act as ordinary inputs driven by the tester.
-# They arrive with the clock edge, so that presetn also meets the crossing bound where it enters a clk synchronizer.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$register_clock 0 [get_ports presetn]
+# They take 250 ps, so that presetn also meets the one clk period crossing bound where it enters a clk synchronizer.
+set_input_delay {*}$core_clock -max 250 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$register_clock -max 250 [get_ports presetn]
+set_input_delay {*}$register_clock -min 0 [get_ports presetn]
 
 # Clock crossings
 # No chain crosses between clk and pclk. The functional crossings keep their one clk period bound

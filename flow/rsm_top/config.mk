@@ -68,6 +68,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/ports.tcl
+# Timing-driven placement, repair_design and repair_timing all add buffers, and each step's new
+# cells are connected to their supplies before its database is written.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/reconnect.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/reconnect.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/clamps.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/reconnect.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20

@@ -2,7 +2,17 @@
 
 # Connect every supply pin
 # The slices and everything in the PD_RT band go to VDD_RT, the rest of the top to VDD_AON.
+# The first rule that matches a pin wins, so the slices' rule comes first.
 proc connect_supplies {} {
+  add_global_connection -net VDD_RT -inst_pattern {u_slice[0-3]} -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD_AON -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  reconnect_supplies
+}
+
+# Apply the rules again to every cell, new ones included
+# The rules are kept in the database, so a later step needs only this.
+proc reconnect_supplies {} {
   # Lift dont_touch from the port buffers while their supply pins are connected
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -12,10 +22,6 @@ proc connect_supplies {} {
     }
   }
 
-  # The first rule that matches a pin wins, so the slices' rule comes first.
-  add_global_connection -net VDD_RT -inst_pattern {u_slice[0-3]} -pin_pattern {^VDD$} -power
-  add_global_connection -net VDD_AON -inst_pattern {.*} -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
   global_connect
 
   # Move the band's cells to VDD_RT
