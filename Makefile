@@ -24,6 +24,7 @@ include flow/rsm_top.mk
 
 # Protocol models
 model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	scripts/run_models.sh
 
 # RTL lint

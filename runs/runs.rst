@@ -55,3 +55,12 @@ of each run is in ``runs/records``, under the title given here.
      - not run
      - not run
      - 5,778 with taps
+   * - Top, placement with the real slice views
+     - top, placed and repaired
+     - 37,457
+     - +2.7
+     - 0
+     - +0.08 (before the tree)
+     - not run
+     - not run
+     - 5,244 cells

@@ -1044,6 +1044,7 @@ module rsm_tb;
   // counters against what the bench saw since rst_n
   task automatic check_counters(string what);
     logic [31:0] value;
+    logic [31:0] conflicts;
     apb_expect(REG_CNT_OPS, '1, 32'(ops_accepted), {what, ", CNT_OPS"});
     apb_expect(REG_CNT_SPILLS, '1, 32'(l1.w_beats), {what, ", CNT_SPILLS"});
     apb_expect(REG_CNT_FILLS, '1, 32'(l1.r_beats), {what, ", CNT_FILLS"});
@@ -1051,6 +1052,11 @@ module rsm_tb;
     apb_expect(REG_CNT_WR_ERRORS, '1, 32'(l1.write_errors), {what, ", CNT_WR_ERRORS"});
     apb_expect(REG_CNT_RD_ERRORS, '1, 32'(l1.read_errors), {what, ", CNT_RD_ERRORS"});
     apb_read(REG_CNT_DROPS, value);
+
+    // nothing goes to a replay queue while the slices are idle
+    apb_read(REG_CNT_CONFLICTS, conflicts);
+    wait_cycles(100);
+    apb_expect(REG_CNT_CONFLICTS, '1, conflicts, {what, ", CNT_CONFLICTS while idle"});
     $display("%0.1f ns: %s: %0d ops, %0d spill beats, %0d refills, %0d restarts, %0d drops, %0d rays flushed",
              $realtime, what, ops_accepted, l1.w_beats, l1.r_beats, restarts_seen, value, model.flushed_rays);
 
@@ -1121,6 +1127,7 @@ module rsm_tb;
 
   // isolated pops that hit on-chip entries
   task automatic test_latency();
+    longint empties_before;
     for (int port = 0; port < port_count; port++) script_fill(port / 2, port % 2, 8 + port, 6, 1);
     wait_quiet("latency fill", 1000);
     measure_latency = 1;
@@ -1134,6 +1141,18 @@ module rsm_tb;
     measure_latency = 0;
     $display("latency: %0d isolated pops, longest %0d cycles", isolated_pops, isolated_latency);
     $display("FIGURE pop_latency_cycles %0d", isolated_latency);
+
+    // Every slot gets a depth unlike its neighbours', and the slots are popped in turn on the
+    // other port, so pointers written to the wrong slot show as a wrong entry or EMPTY.
+    $display("%0.1f ns: latency: every slot at its own depth", $realtime);
+    empties_before = empties_seen;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int slot = 0; slot < slot_count; slot++) script_fill(slice, slot % 2, slot, 1 + slot % 5, 1);
+      for (int slot = 0; slot < slot_count; slot++) script_one(slice, 1 - slot % 2, pop_of(slot), 2 + slot % 5);
+    end
+    wait_quiet("latency slot depths", 3000);
+    if (empties_seen - empties_before != RAYS)
+      fail($sformatf("latency: %0d EMPTY answers after every slot was popped out, expected %0d", empties_seen - empties_before, RAYS));
   endtask
 
   // both ports on one slot, back-to-back operations and bank conflicts
@@ -1237,6 +1256,72 @@ module rsm_tb;
     apb_read(REG_CNT_CONFLICTS, conflicts);
     $display("conflict: CNT_CONFLICTS %0d", conflicts);
     if (conflicts == 0) fail("CNT_CONFLICTS is 0 after bank conflicts");
+
+    // Slot 30 gets two spilled blocks and slots 31 to 35 one each, with nothing left on chip.
+    // The rows spill far apart, so none of them drops.
+    spaced_pushes = 1;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int slot = 30; slot < 36; slot++) script_fill(slice, 0, slot, DEPTH, 1);
+      script_fill(slice, 0, 30, 8, 0, 30);
+      for (int slot = 31; slot < 36; slot++) script_fill(slice, 0, slot, 4, 0, 30);
+      for (int slot = 30; slot < 36; slot++) script_one(slice, 1, pop_of(slot), DEPTH);
+    end
+    wait_quiet("conflict held fill", 4000);
+    spaced_pushes = 0;
+    wait_axi_quiet("conflict held fill", 2000);
+
+    // Slot 30 parks, and its fifth pop parks it again from the replay queue with two pushes
+    // held behind it. Slots 31 and 32 hold a push with first, from port 0 and from port 1.
+    $display("%0.1f ns: conflict: held pops that park again, and held pushes with first", $realtime);
+    l1.read_latency_min = 60;
+    l1.read_latency_max = 60;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      script_one(slice, 0, pop_of(30));
+      script_pop_pair(slice, 30, 30, 2);
+      script_one(slice, 0, push_of(30, 1, 0));
+      script_one(slice, 1, push_of(30, 2, 0));
+      script_one(slice, 1, pop_of(31));
+      script_one(slice, 0, push_of(31, 1, 1));
+      script_one(slice, 0, pop_of(31));
+      script_one(slice, 1, pop_of(31));
+      script_one(slice, 0, pop_of(32));
+      script_one(slice, 1, push_of(32, 2, 1));
+      script_one(slice, 1, pop_of(32));
+      script_one(slice, 0, pop_of(32));
+      script_one(slice, 1, pop_of(32));
+    end
+    wait_quiet("conflict parked again", 3000);
+    for (int slice = 0; slice < slice_count; slice++) script_pop_pair(slice, 30, 30, 4);
+    wait_quiet("conflict parked again pops", 1000);
+
+    // A slow refill lets pushes and pops of slot 33 queue up behind its parked pop until the
+    // replay credit closes both ports, and they are then reapplied oldest first.
+    $display("%0.1f ns: conflict: a deep replay queue held behind one parked pop", $realtime);
+    l1.read_latency_min = 150;
+    l1.read_latency_max = 150;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      script_one(slice, 0, pop_of(33));
+      script(slice, push_of(33, 1, 0), 1, push_of(33, 1, 0), 1, 8);
+      script_pop_pair(slice, 33, 33, 10);
+    end
+    wait_quiet("conflict held queue", 3000);
+
+    // Fill the queue again behind slots 34 and 35, now with cycles in which only one port
+    // hands over an operation.
+    for (int slice = 0; slice < slice_count; slice++) begin
+      script(slice, pop_of(35), 1, pop_of(34), 1);
+      for (int round = 0; round < 4; round++) begin
+        script(slice, push_of(34, 1, 0), 1, push_of(35, 1, 0), 1);
+        script_one(slice, 0, push_of(34, 1, 0));
+        script(slice, push_of(34, 1, 0), 1, push_of(35, 1, 0), 1);
+        script_one(slice, 1, push_of(35, 1, 0));
+      end
+      script_pop_pair(slice, 34, 35, 16);
+    end
+    wait_quiet("conflict held queue, two slots", 3000);
+    l1.read_latency_min = 6;
+    l1.read_latency_max = 6;
+    wait_axi_quiet("conflict held", 2000);
   endtask
 
   // WREADY held low while blocks spill and come back
@@ -1256,6 +1341,33 @@ module rsm_tb;
     $display("%0.1f ns: wstall: WREADY released with %0d pops waiting", $realtime, model.pops_total());
     wait_quiet("wstall refill", 2000);
     wait_axi_quiet("wstall refill", 2000);
+
+    // Slices 1 to 3 fill the write-combining queue behind WREADY. Slice 0 then spills slots
+    // 20 and 21 into its receive entries in the top, which takes its last spill credits, so
+    // the blocks of slots 12 and 13 stay in its own spill buffer while both slots pop down
+    // to them.
+    for (int slice = 0; slice < slice_count; slice++) begin
+      if (slice == 0) for (int slot = 12; slot < 22; slot++) script_fill(slice, slot % 2, slot, DEPTH, 1);
+      else for (int slot = 0; slot < 32; slot++) script_fill(slice, slot % 2, slot, DEPTH, 1);
+    end
+    wait_quiet("wstall buffer fill", 3000);
+    $display("%0.1f ns: wstall: WREADY low, slice 0 keeps the blocks of slots 12 and 13 in its spill buffer", $realtime);
+    l1.hold_wready = 1;
+    for (int slice = 1; slice < slice_count; slice++) for (int slot = 0; slot < 32; slot++) script(slice, push_of(slot, 1, 0), 1, '0, 0, 1, 3);
+    wait_quiet("wstall queue fill", 1000);
+    wait_cycles(50);
+    for (int slot = 20; slot < 22; slot++) script(0, push_of(slot, 1, 0), 1, '0, 0, 1, 10);
+    for (int slot = 12; slot < 14; slot++) script(0, push_of(slot, 1, 0), 1, '0, 0, 1, 10);
+    script_pop_pair(0, 12, 13, DEPTH - 2);
+    stall_end = cycle + 300;
+    while (cycle < stall_end) wait_cycles(1);
+    if (model.pops_total() != 2) fail($sformatf("%0d pops outstanding with blocks held in the spill buffer behind WREADY, expected the 2 parked ones", model.pops_total()));
+    l1.hold_wready = 0;
+    $display("%0.1f ns: wstall: WREADY released with %0d pops waiting", $realtime, model.pops_total());
+    wait_quiet("wstall buffer refill", 3000);
+    script_pop_pair(0, 12, 13, 3);
+    wait_quiet("wstall buffer pops", 1000);
+    wait_axi_quiet("wstall buffer", 3000);
 
     // every slot full, then pairs of slots overflow in adjacent cycles
     for (int slice = 0; slice < slice_count; slice++) for (int pair = 0; pair < slot_count / 2; pair++) script_fill_pair(slice, 2 * pair, 2 * pair + 1, DEPTH, 1);
@@ -1506,6 +1618,7 @@ module rsm_tb;
     logic [39:0] bases_c [4] = '{40'h00_0000_0000, 40'h7F_FFFF_F000, 40'h00_1000_0000, 40'h55_5555_5000};
     logic [31:0] data;
     bit error;
+    longint restarts_before;
     $display("%0.1f ns: commit: register rules", $realtime);
     apb_write_refused(REG_COMMIT, 1, "COMMIT while ENABLE is 1");
     apb_write_refused(REG_BLOCKS, 3, "BLOCKS of 3");
@@ -1544,6 +1657,24 @@ module rsm_tb;
     $display("commit: %0d rays had spilled blocks flushed", model.flushed_rays);
     if (model.flushed_rays == 0) fail("no ray had spilled blocks at the commit");
     wait_axi_quiet("commit", 3000);
+
+    // Every slot spills one block, with the overflows spaced so that the rows spill rather
+    // than drop, and a commit flushes them all. Each ray then answers its on-chip entries and
+    // RESTART.
+    $display("%0.1f ns: commit: every slot holds a spilled block at the commit", $realtime);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int pair = 0; pair < slot_count / 2; pair++) script_fill_pair(slice, 2 * pair, 2 * pair + 1, DEPTH, 1);
+      for (int pair = 0; pair < slot_count / 2; pair++) script_fill_pair(slice, 2 * pair, 2 * pair + 1, 4, 0, 10);
+    end
+    wait_quiet("commit slot fill", 5000);
+    wait_axi_quiet("commit slot fill", 3000);
+    commit(4, bases_a);
+    restarts_before = restarts_seen;
+    for (int slice = 0; slice < slice_count; slice++) for (int pair = 0; pair < slot_count / 2; pair++) script_pop_pair(slice, 2 * pair, 2 * pair + 1, DEPTH + 1);
+    wait_quiet("commit slot pops", 5000);
+    if (restarts_seen - restarts_before != RAYS)
+      fail($sformatf("commit: %0d rays answered RESTART after every slot's block was flushed, expected %0d", restarts_seen - restarts_before, RAYS));
+    wait_axi_quiet("commit slot pops", 3000);
   endtask
 
   // presetn alone, and optionally an APB write in the first pclk cycle after it
