@@ -50,6 +50,7 @@ early: slice-abstract top-synth
 
 floorplan-check: slice-place
 	openroad -exit -no_init -db $(SLICE_PLACED_ODB) scripts/check_floorplan.tcl
+	openroad -exit -no_init -db $(SLICE_PLACED_ODB) scripts/check_slvt.tcl
 
 # Pictures of the placed levels
 images: slice-image top-image
