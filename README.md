@@ -61,7 +61,7 @@ OpenROAD-flow-scripts installs it.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench and mutants at both levels through signoff, the slice flow through placement, early sign-off of both levels, and the floorplan check |
+| `make test` | the CI checks: lock, design, bench and mutants at both levels through signoff, the slice flow through placement, early sign-off of both levels, and the floorplan and SLVT checks of the placed slice |
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
 | `make slice-place`, `make top-repair` | each level's flow through placement and repair |
 | `make images` | pictures of the placed levels |
