@@ -34,8 +34,8 @@ unless the row says otherwise, and each names the run that made it (records in `
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-(`doc/design_review.rst`), the Murphi models of the spill protocol and the slice pipeline
+Closed: the specification (*Vinca-RSM Specification* and *Vinca-RSM Interface*, in `doc/`), the
+review table (*Vinca-RSM Design Review*), the Murphi models of the spill protocol and the slice pipeline
 (`make model`), the RTL of both levels at full size, the top-level testbench with its reference
 model (all twelve runs pass), mutants at both levels, constraints for every mode, and both flows
 through global placement and repair with placed timing met at SS.
