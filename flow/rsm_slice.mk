@@ -15,7 +15,9 @@ SLICE_THREADS := 8
 # DFFHQx4 has no scan twin, and scan flops and clock gates stay usable for sizing.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Run the flow's own steps one at a time, since its goals depend on each other in order and a
+# parallel make above this one would otherwise start them together.
+SLICE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
   NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)'
 

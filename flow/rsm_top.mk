@@ -22,7 +22,9 @@ TOP_SLICE_VIEWS ?= $(SLICE_RESULTS)
 TOP_SLICE_TARGET ?= $(if $(filter $(SLICE_RESULTS),$(TOP_SLICE_VIEWS)),slice-abstract)
 TOP_SLICE_FILES = $(addprefix $(abspath $(TOP_SLICE_VIEWS))/,rsm_slice.lef rsm_slice_slow.lib rsm_slice_fast.lib)
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Run the flow's own steps one at a time, since its goals depend on each other in order and a
+# parallel make above this one would otherwise start them together.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
