@@ -52,7 +52,9 @@
       "rtl/macro_models/fakeram_256x64.v",
       "rtl/macro_models/fakeregfile_64x64.v",
       "model/rsm_ref_pkg.sv",
-      "tb/*.sv"
+      "tb/rsm_axi_checker.sv",
+      "tb/rsm_axi_l1.sv",
+      "tb/rsm_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_slice0",

@@ -143,8 +143,12 @@ module rsm_axi_write #(
     end
   end
 
+  // Reset the address payload, so that the port is never unknown
   always_ff @(posedge clk) begin
-    if (address_load) begin
+    if (!reset_n) begin
+      m_axi_awaddr <= '0;
+      m_axi_awlen <= '0;
+    end else if (address_load) begin
       m_axi_awaddr <= skid_valid ? skid_address : burst_address;
       m_axi_awlen <= {6'd0, skid_valid ? skid_length : burst_length};
     end
@@ -325,10 +329,28 @@ module rsm_axi_write #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (beat_accepted || (data_valid_q && !w_valid[i])) begin
-        w_data[i] <= upper_valid ? upper_data : read_data;
-        w_last[i] <= upper_valid ? upper_last : data_last_q;
+    // Load an entry only from a valid source
+    // The output entry is also reset, so that the W payload at the port is never unknown.
+    logic entry_load;
+
+    assign entry_load = (beat_accepted && (upper_valid || data_valid_q)) || (data_valid_q && !w_valid[i]);
+
+    if (i == 0) begin : gen_load
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          w_data[i] <= '0;
+          w_last[i] <= 1'b0;
+        end else if (entry_load) begin
+          w_data[i] <= upper_valid ? upper_data : read_data;
+          w_last[i] <= upper_valid ? upper_last : data_last_q;
+        end
+      end
+    end else begin : gen_load
+      always_ff @(posedge clk) begin
+        if (entry_load) begin
+          w_data[i] <= upper_valid ? upper_data : read_data;
+          w_last[i] <= upper_valid ? upper_last : data_last_q;
+        end
       end
     end
   end

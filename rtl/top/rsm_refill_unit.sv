@@ -231,8 +231,12 @@ module rsm_refill_unit (
     end
   end
 
+  // Reset the address payload, so that the port is never unknown
   always_ff @(posedge clk) begin
-    if (address_free && (skid_valid || issue)) begin
+    if (!reset_n) begin
+      m_axi_araddr <= '0;
+      m_axi_arid <= '0;
+    end else if (address_free && (skid_valid || issue)) begin
       m_axi_araddr <= skid_valid ? skid_address : request_address_q;
       m_axi_arid <= skid_valid ? skid_tag : free_index_q;
     end
