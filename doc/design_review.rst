@@ -26,8 +26,8 @@ come from the twelve runs through sign-off's bench check, and model results from
      - high
      - ``req_ready`` counts stored entries, operations in flight and two more. The replay queue
        has 16 entries. The response buffer is counted the same way.
-     - ``replay`` passes, and the model run ``pipeline_credit`` passes. ``workload`` misses
-       6 operations a cycle, which is open.
+     - ``replay`` passes, and the model run ``pipeline_credit`` passes. ``workload`` gives
+       6.337 operations a cycle.
    * - R2
      - Two slots that overflow in adjacent cycles both see one free spill buffer entry. The
        second block is lost while its pointers still count it, and its refill later returns

@@ -210,10 +210,11 @@ Replay queue
 
 The replay queue has ``RQ_DEPTH`` entries. An age matrix records, for every pair of entries,
 which was written first. The two oldest entries that may be applied sit in head registers, so
-the schedule stage starts from flops. One read port finds the next oldest entry, or hands a
-held operation back to lane 1. Both schedule-stage operations are written into free entries before the grant
-is known, and only their valid bits wait for it. The occupancy is counted from the valid bits,
-so the credit rule below does not wait for the grant.
+the schedule stage starts from flops. Two read ports find the next two oldest entries, so that
+both heads are refilled in a cycle in which both issue. The first port also hands a held
+operation back to lane 1. Both schedule-stage operations are written into free entries before
+the grant is known, and only their valid bits wait for it. The occupancy is counted from the
+valid bits, so the credit rule below does not wait for the grant.
 
 Credits for ready
 -----------------
@@ -941,17 +942,19 @@ simulation. The figures are these.
 ======================= ========================= ============ ==========
 Figure                  Run                       Result       Limit
 ======================= ========================= ============ ==========
-``ops_per_cycle``       ``workload``              5.549        at least 6
+``ops_per_cycle``       ``workload``              6.337        at least 6
 ``pop_latency_cycles``  ``latency``               5            at most 9
 power window            ``workload``              1542.1 to
                                                   4875.1 ns
 ======================= ========================= ============ ==========
 
-The throughput misses its limit. Runs of ``workload`` so far have given 5.5 to 5.7 operations a
-cycle. In the peak window AXI W carries only 0.47 beats a cycle while ``wready`` is high and many
-rows drop, writes almost never combine into bursts, and ``req_ready`` is low on about 29% of
-port-cycles. The cause is not yet known. In the drain phase of ``replay`` the slices accept 2.6
-operations a cycle with L1 reads of 60 to 300 cycles, and 3.7 with reads of 8 to 40 cycles.
+Runs of ``workload`` with other seeds give 6.29 to 6.36 operations a cycle. In the peak window
+the replay queue holds 7 to 11 entries, so the replay credit still holds ``req_ready`` low on
+about 21% of port-cycles. AXI W carries 0.55 beats a cycle while ``wready`` is high, because
+a spill buffer entry stays reserved while its push waits in the replay queue, and the remaining
+overflows drop. Writes almost never combine into bursts. In the drain phase of ``replay`` the
+slices accept 2.6 operations a cycle with L1 reads of 60 to 300 cycles, and 3.7 with reads of
+8 to 40 cycles.
 
 
 Model checking

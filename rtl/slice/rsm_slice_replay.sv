@@ -53,7 +53,8 @@ module rsm_slice_replay
   logic [ENTRIES*ENTRIES-1:0] younger_q;
 
   // The two oldest applied entries are kept in head registers, so that the schedule stage
-  // starts from flops. One read port finds the next oldest entry, or serves a reapply.
+  // starts from flops. Two read ports find the next two oldest entries, so that both heads
+  // can be refilled in the cycle in which both issue. The first port also serves a reapply.
   logic head_valid_q;
   operation_t head_q;
   logic [ENTRIES-1:0] head_select_q;
@@ -68,6 +69,8 @@ module rsm_slice_replay
   logic [ENTRIES-1:0] applied;
   logic [ENTRIES-1:0] rest;
   logic [ENTRIES-1:0] third_select;
+  logic [ENTRIES-1:0] fourth_select;
+  operation_t fourth_operation;
   logic [ENTRIES-1:0] reapply_select;
   logic [ENTRIES-1:0] read_select;
   operation_t read_operation;
@@ -141,9 +144,10 @@ module rsm_slice_replay
     end
   end
 
-  // read port
+  // read ports
   assign rest = applied & ~head_select_q & ~second_select_q;
   assign third_select = oldest(rest, younger_q);
+  assign fourth_select = oldest(rest & ~third_select, younger_q);
   assign reapply_select = oldest(held & ~parked_q, younger_q);
   assign reapply_ready = |(held & ~parked_q);
   assign read_select = reapply_read ? reapply_select_q : third_select;
@@ -153,6 +157,15 @@ module rsm_slice_replay
     for (int i = 0; i < ENTRIES; i++) begin
       if (read_select[i]) begin
         read_operation = read_operation | entry_q[i];
+      end
+    end
+  end
+
+  always_comb begin
+    fourth_operation = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (fourth_select[i]) begin
+        fourth_operation = fourth_operation | entry_q[i];
       end
     end
   end
@@ -227,12 +240,14 @@ module rsm_slice_replay
     end
   end
 
-  // Refill the heads in age order from the heads that stay, the oldest other stored entry and
-  // the operations written in this cycle. A written operation joins only when no stored entry
-  // that cannot be read now is older.
+  // Refill the heads in age order from the heads that stay, the two oldest other stored
+  // entries and the operations written in this cycle. A written operation joins only when no
+  // stored entry that cannot be read now is older.
   logic keep_head;
   logic keep_second;
+  logic keep_one;
   logic third_ok;
+  logic fourth_ok;
   logic tail_ok;
   logic join0;
   logic join1;
@@ -241,8 +256,10 @@ module rsm_slice_replay
   assign applied1 = write1 && write1_operation.kind != KIND_HELD;
   assign keep_head = head_valid_q && !candidate_issue;
   assign keep_second = second_valid_q && !second_issue;
+  assign keep_one = keep_head || keep_second;
   assign third_ok = |rest && !reapply_read;
-  assign tail_ok = !(|rest) || (!reapply_read && !(|(rest & ~third_select)));
+  assign fourth_ok = third_ok && |(rest & ~third_select);
+  assign tail_ok = !(|rest) || (!reapply_read && !(|(rest & ~third_select & ~fourth_select)));
   assign join0 = applied0 && tail_ok;
   assign join1 = applied1 && tail_ok;
 
@@ -290,16 +307,22 @@ module rsm_slice_replay
       second_select_q <= '0;
     end else if (keep_head && keep_second) begin
       second_valid_q <= 1'b1;
-    end else if ((keep_head || keep_second) && third_ok) begin
+    end else if (keep_one && third_ok) begin
       second_valid_q <= 1'b1;
       second_select_q <= third_select;
-    end else if ((keep_head || keep_second || third_ok) && join0) begin
+    end else if (keep_one && join0) begin
       second_valid_q <= 1'b1;
       second_select_q <= place0;
-    end else if ((keep_head || keep_second || third_ok) && join1) begin
+    end else if (keep_one && join1) begin
       second_valid_q <= 1'b1;
       second_select_q <= place1;
-    end else if (join0 && join1) begin
+    end else if (fourth_ok) begin
+      second_valid_q <= 1'b1;
+      second_select_q <= fourth_select;
+    end else if (third_ok && join0) begin
+      second_valid_q <= 1'b1;
+      second_select_q <= place0;
+    end else if ((third_ok || join0) && join1) begin
       second_valid_q <= 1'b1;
       second_select_q <= place1;
     end else begin
@@ -310,9 +333,13 @@ module rsm_slice_replay
 
   always_ff @(posedge clk) begin
     if (!(keep_head && keep_second)) begin
-      if ((keep_head || keep_second) && third_ok) begin
+      if (keep_one && third_ok) begin
         second_q <= read_operation;
-      end else if ((keep_head || keep_second || third_ok) && join0) begin
+      end else if (keep_one && join0) begin
+        second_q <= write0_operation;
+      end else if (!keep_one && fourth_ok) begin
+        second_q <= fourth_operation;
+      end else if (third_ok && join0) begin
         second_q <= write0_operation;
       end else if (join1) begin
         second_q <= write1_operation;

@@ -27,7 +27,7 @@ unless the row says otherwise, and each names the run that made it (records in `
 | SLVT share | 35% at most at each level | slice 7.9%, top 4.8% (placed) | Top, placement with the real slice views |
 | Static IR drop at peak | 0.48% slice, 1.92% top | not run | |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
-| Throughput | 6 operations a cycle sustained | **5.549 (miss)** | Workload throughput |
+| Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` |
 | Clamp on every VDD_RT net into VDD_AON | netlist check | not written yet | |
 | Four-state power-cycle simulation | no unknown always-on output | not written yet (the two-state bench run `power` passes) | |
 | Cells (standard cells as placed, taps apart) | slice about 24,000, top about 15,000 | slice 38,482, top 37,457 | Top, placement with the real slice views |
@@ -42,7 +42,6 @@ through global placement and repair with placed timing met at SS.
 
 Open, each listed in `signoff/pending` where a sign-off check measures it:
 
-* Throughput is 5.549 operations a cycle in the workload run against the required 6.
 * Clock trees, routing, GDS, hand-off views, IR drop, scan chains and the project's own checks
   (clamp netlist check, four-state power-cycle simulation, scan shift, flat timing).
 * The design is larger than planned: about 38,500 cells per slice and 37,500 in the top as
