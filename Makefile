@@ -8,7 +8,8 @@ JOBS ?= 8
 
 export BUILD_DIR
 
-.PHONY: help test ci model lint bench mutants flow-checks early floorplan-check images signoff views clean
+.PHONY: help test ci model lint bench mutants flow-checks early floorplan-check images signoff views clean \
+  final-checks power-cycle clamp-check
 
 help:
 	@echo "make test        CI: lock, design, bench, mutants, slice flow to placement, early sign-off, floorplan check"
@@ -51,6 +52,77 @@ early: slice-abstract top-synth
 floorplan-check: slice-place
 	openroad -exit -no_init -db $(SLICE_PLACED_ODB) scripts/check_floorplan.tcl
 	openroad -exit -no_init -db $(SLICE_PLACED_ODB) scripts/check_slvt.tcl
+	SCAN_CHAINS="$(SLICE_SCAN_CHAINS)" openroad -exit -no_init -db $(SLICE_PLACED_ODB) scripts/check_scan.tcl
+
+# Whole sign-off
+# Every level is built to GDS, the slice's views come from its routed database, and the command
+# runs on each level with every check. The project's own checks follow. Each result is kept with
+# its exit status, and the summary fails on any failure or missing result.
+SLICE_SCAN_CHAINS = clk 0 4
+TOP_SCAN_CHAINS = clk 16 2 pclk 18 1
+FINAL_CHECKS = $(BUILD_DIR)/final_checks
+TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
+FINAL_CHECK_NAMES = rsm_slice.signoff rsm_top.signoff slice_floorplan slice_slvt top_slvt top_channels \
+  slice_scan top_scan slice_cells top_cells clamps power_cycle
+
+# Run one check and keep its output and exit status
+# $(1) name, $(2) command
+define final_check
+	@mkdir -p $(FINAL_CHECKS)
+	@echo "$(1): running"
+	@$(2) > $(FINAL_CHECKS)/$(1).log 2>&1; status=$$?; echo $$status > $(FINAL_CHECKS)/$(1).status; \
+	  echo "$(1): exit status $$status"
+endef
+
+signoff:
+	rm -rf $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=final
+	$(call final_check,rsm_slice.signoff,$(SIGNOFF) run signoff/rsm_slice.toml -j $(JOBS))
+	$(MAKE) --no-print-directory top-final SLICE_ABSTRACT_STAGE=final
+	$(call final_check,rsm_top.signoff,$(SIGNOFF) run signoff/rsm_top.toml -j $(JOBS))
+	$(MAKE) --no-print-directory final-checks SLICE_ABSTRACT_STAGE=final
+	scripts/signoff_summary.sh $(FINAL_CHECKS) $(FINAL_CHECK_NAMES)
+
+# The project's own checks on the final databases
+final-checks:
+	$(call final_check,slice_floorplan,openroad -exit -no_init -db $(SLICE_FINAL_ODB) scripts/check_floorplan.tcl)
+	$(call final_check,slice_slvt,openroad -exit -no_init -db $(SLICE_FINAL_ODB) scripts/check_slvt.tcl)
+	$(call final_check,top_slvt,openroad -exit -no_init -db $(TOP_FINAL_ODB) scripts/check_slvt.tcl)
+	$(call final_check,top_channels,openroad -exit -no_init -db $(TOP_FINAL_ODB) scripts/check_channels.tcl)
+	$(call final_check,slice_scan,env SCAN_CHAINS="$(SLICE_SCAN_CHAINS)" \
+	  openroad -exit -no_init -db $(SLICE_FINAL_ODB) scripts/check_scan.tcl)
+	$(call final_check,top_scan,env SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
+	  openroad -exit -no_init -db $(TOP_FINAL_ODB) scripts/check_scan.tcl)
+	$(call final_check,slice_cells,openroad -exit -no_init -db $(SLICE_FINAL_ODB) scripts/report_cells.tcl)
+	$(call final_check,top_cells,openroad -exit -no_init -db $(TOP_FINAL_ODB) scripts/report_cells.tcl)
+	$(call final_check,clamps,scripts/check_clamps.tcl $(TOP_RESULTS)/6_final.v \
+	  --slice-lib $(abspath $(TOP_SLICE_VIEWS))/rsm_slice_slow.lib)
+	$(call final_check,power_cycle,scripts/power_cycle.sh --out $(BUILD_DIR)/power_cycle)
+
+# Four-state power-cycle simulation of the top in Icarus
+power-cycle:
+	scripts/power_cycle.sh --out $(BUILD_DIR)/power_cycle
+
+# Clamp netlist check, on the synthesized top or another netlist given as TOP_CLAMP_NETLIST
+TOP_CLAMP_NETLIST ?= $(TOP_SYNTH_V)
+clamp-check:
+	scripts/check_clamps.tcl $(TOP_CLAMP_NETLIST) --slice-lib $(abspath $(TOP_SLICE_VIEWS))/rsm_slice_slow.lib
+
+# Hand-off views of both levels, gathered in one folder
+VIEWS = $(BUILD_DIR)/views
+
+views:
+	$(MAKE) --no-print-directory slice-abstract top-views SLICE_ABSTRACT_STAGE=final
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/rsm_slice $(VIEWS)/rsm_top $(VIEWS)/upf
+	cd $(SLICE_RESULTS) && cp 6_final.gds 6_final.v 6_final.spef rsm_slice.lef rsm_slice_slow.lib \
+	  rsm_slice_fast.lib rsm_slice_typical.lib $(abspath $(VIEWS))/rsm_slice/
+	cp constraints/rsm_slice/func.sdc constraints/rsm_slice/shift.sdc $(VIEWS)/rsm_slice/
+	cd $(TOP_RESULTS) && cp 6_final.gds 6_final.v 6_final.spef rsm_top.lef rsm_top_slow.lib \
+	  rsm_top_fast.lib rsm_top_typical.lib $(abspath $(VIEWS))/rsm_top/
+	cp constraints/rsm_top/func.sdc constraints/rsm_top/iso.sdc constraints/rsm_top/shift.sdc $(VIEWS)/rsm_top/
+	cp upf/rsm.upf $(VIEWS)/upf/
+	@echo "Hand-off views in $(VIEWS)"
 
 # Pictures of the placed levels
 images: slice-image top-image

@@ -536,6 +536,23 @@ because that stage may be metastable in ``func`` and would drive a port. The sli
 through the clamps, which ``scan_mode`` keeps open. The scan outputs are tied low in the RTL and
 driven by the last flop of each chain after stitching.
 
+The flow builds the chains in three steps:
+
+#. Before the floorplan, every plain flop is swapped for its scan twin (``SDFHx*``), with the
+   scan enable on ``scan_en``. The first stage of each synchronizer and the reset synchronizers
+   (``DFFASRHQNx1``, which have no scan twin) stay plain flops and are left out of the chains.
+   At the top these are 16 flops, listed in the floorplan log. The slice has none.
+#. After global placement, the flops of each clock are split into bands of equal size across
+   their longer side, one band a chain, and each band is taken in lanes that snake away from the
+   chain's scan input.
+#. After the clock tree, each chain keeps its flops but takes them in falling bins of 15 ps of
+   clock arrival at the fast corner, each bin in lanes. A link then never runs into a flop clocked
+   more than one bin later, so the chains need few hold buffers even where gated and ungated
+   branches of the tree differ by 60 ps.
+
+``SDFHx*`` has only an inverted output, so the value inverts at every link. The scan shift
+simulation takes the polarity of each chain from the netlist.
+
 
 Clock gating
 ============
@@ -855,28 +872,14 @@ slice ``clk``                        ``BUFx4_ASAP7_75t_R``                      
 Hold at the SRAM inputs
 -----------------------
 
-The command flops drive the SRAM pins directly, and the macros ask for a hold time that a flop
-cannot meet alone at FF. The figures are estimates, because the SRAM hold and its derate come
-from the typical-only view.
-
-============================================================= ==========
-Term at FF                                                    Value
-============================================================= ==========
-SRAM hold, 50 ps with the 10% derate                          55 ps
-hold uncertainty                                              8 ps
-SRAM clock pin later than the command flop (skew budget)      15 ps
-scan flop clock to output, ``SDFHx1_ASAP7_75t_R``, x 0.95     -36 ps
-delay to add on each input                                    42 ps
-one ``BUFx2_ASAP7_75t_R`` at low load, x 0.95                 12.5 ps
-buffers on each input                                         4
-inputs of one bank (address 8, data 64, ``ce_in``, ``we_in``) 74
-buffers in a slice, and their area                            1,184, 86 µm²
-============================================================= ==========
-
-At SS the four buffers add about 110 ps. The command flop to SRAM path then needs about 90 ps
-(clock to output) + 110 ps + 30 ps of wire + 55 ps of setup, far below the period. The read data
-(218 ps, 240 ps with the derate) reaches the return stage through the bank-to-port multiplexer
-with more than 600 ps to spare.
+The command flops drive the SRAM pins directly, and the macros ask for 50 ps of hold (55 ps with
+the derate), which a flop alone cannot meet when the SRAM is clocked with the registers. The
+SRAM clock pins therefore leave the tree while it is built and then join it on the net of the
+nearest clock gate. The SRAM is clocked with the gates, one gate and two to three buffers (about
+60 ps at FF) ahead of the command flops behind them, which meets the input hold without buffers.
+The read data (218 ps, 240 ps with the derate) gains the same 60 ps towards the return stage, and
+the inputs still have several hundred picoseconds of setup slack. The figures are estimates,
+because the SRAM hold and its derate come from the typical-only view.
 
 Clock plan
 ----------
@@ -897,6 +900,12 @@ early clocking the same paths would miss hold by about 55 ps.
 
 ``pclk`` enters at the west edge and reaches only the APB registers, the handshake and their
 synchronizers.
+
+In the slice, the tree builder puts the clock gates on one tree and the ungated registers on
+another, and balances the two with a chain of delay buffers at the register tree's root. That
+chain overshoots, so buffers are taken off it after the tree is built until the mean arrival of
+the ungated registers meets that of the gated ones at the fast corner. The top keeps the chain,
+because there it balances the registers against the slices' insertion delay.
 
 
 Queues and credits

@@ -1,4 +1,4 @@
-# rsm_top flow through global placement and repair
+# rsm_top flow
 
 TOP_CONFIG := $(abspath flow/rsm_top/config.mk)
 TOP_WORK = $(abspath $(BUILD_DIR))/orfs
@@ -12,8 +12,11 @@ TOP_PLACED_ODB = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_THREADS := 4
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on the command line.
-# DFFHQx4 has no scan twin.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+# DFFHQx4 has no scan twin, and scan flops and clock gates stay usable for sizing. The weak xp
+# cells stay barred as the platform has them, except the HB*xp67 delay cells, so that hold
+# repair takes one delay cell where it would take several buffers.
+TOP_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # The slice abstract: its LEF and a Liberty view for each corner, from the slice flow's results.
 TOP_SLICE_VIEWS ?= $(SLICE_RESULTS)
@@ -21,6 +24,7 @@ TOP_SLICE_VIEWS ?= $(SLICE_RESULTS)
 # Build the slice abstract first, unless views from elsewhere are named
 TOP_SLICE_TARGET ?= $(if $(filter $(SLICE_RESULTS),$(TOP_SLICE_VIEWS)),slice-abstract)
 TOP_SLICE_FILES = $(addprefix $(abspath $(TOP_SLICE_VIEWS))/,rsm_slice.lef rsm_slice_slow.lib rsm_slice_fast.lib)
+TOP_SLICE_GDS = $(abspath $(TOP_SLICE_VIEWS))/6_final.gds
 
 # Run the flow's own steps one at a time, since its goals depend on each other in order and a
 # parallel make above this one would otherwise start them together.
@@ -31,12 +35,18 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 # The slice abstract is an input of every stage from synthesis on.
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_SETTINGS = flow/rsm_top/config.mk flow/rsm_top.mk constraints/rsm_top/func.sdc
+TOP_SETTINGS = flow/rsm_top/config.mk flow/rsm_top.mk constraints/rsm_top/flow.sdc constraints/rsm_top/func.sdc
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SETTINGS) flow/common/synth.tcl
-TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(addprefix flow/rsm_top/,outline.tcl floorplan.tcl macros.tcl \
-  tapcell.tcl pdn.tcl pdn_post.tcl supplies.tcl)
-TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(addprefix flow/rsm_top/,ports.tcl reconnect.tcl supplies.tcl)
+TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) flow/common/scan_swap.tcl $(addprefix flow/rsm_top/,outline.tcl \
+  floorplan.tcl macros.tcl tapcell.tcl pdn.tcl pdn_post.tcl supplies.tcl)
+TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/common/scan_stitch.tcl flow/common/scan_order.tcl $(addprefix flow/rsm_top/,ports.tcl \
+  global_place.tcl clamps_place.tcl reconnect.tcl supplies.tcl)
 TOP_REPAIR_INPUTS = $(TOP_SETTINGS) $(addprefix flow/rsm_top/,clamps.tcl reconnect.tcl supplies.tcl)
+TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
+  flow/common/scan_reorder.tcl flow/common/scan_order.tcl \
+  $(addprefix flow/rsm_top/,cts_post.tcl reconnect.tcl supplies.tcl)
+TOP_ROUTE_INPUTS = flow/rsm_top/route.mk
+TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl $(TOP_SLICE_GDS)
 
 # Run a stage when the content of its inputs has changed
 # $(1) stage, $(2) inputs, $(3) hash of the stage before, $(4) output, $(5) ORFS targets
@@ -53,7 +63,8 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-repair top-check top-image top-route-estimate
+.PHONY: top-synth top-floorplan top-place top-repair top-check top-image top-route-estimate \
+  top-cts top-route top-final
 
 top-synth: $(TOP_SLICE_TARGET)
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),/dev/null,$(TOP_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -67,6 +78,20 @@ top-place: top-floorplan
 top-repair: top-place
 	$(call top_stage,repair,$(TOP_REPAIR_INPUTS),$(TOP_HASHES)/place.sha256,$(TOP_PLACED_ODB),do-3_6_place_repair_timing)
 	$(MAKE) --no-print-directory top-check
+
+# The clock tree starts from the repaired placement
+top-cts: top-repair
+	cmp -s $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_place.odb || cp $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_place.odb
+	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_HASHES)/repair.sha256,$(TOP_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
+
+top-route: top-cts
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_HASHES)/cts.sha256,$(TOP_RESULTS)/5_route.odb,\
+	  do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Fill, the final database and report, and the GDS with the slices' layout merged
+top-final: top-route
+	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_HASHES)/route.sha256,$(TOP_RESULTS)/6_final.gds,\
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # Check the placed top against its constraints, macros and supplies
 top-check:
@@ -83,3 +108,20 @@ top-image:
 	@mkdir -p $(abspath $(BUILD_DIR))/images
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_image.tcl) \
 	  RUN_LOG_NAME_STEM=3_image IMAGE_ODB=$(TOP_PLACED_ODB) IMAGE_FILE=$(abspath $(BUILD_DIR))/images/rsm_top_placed.png
+
+# Write the top's abstract and its timing model for each corner, each in a session of its own
+TOP_FINAL_SPEF = $(TOP_RESULTS)/6_final.spef
+top_view = run RUN_SCRIPT=$(abspath flow/common/$(1)) RUN_LOG_NAME_STEM=$(2) VIEW_ODB=$(TOP_RESULTS)/6_final.odb
+top_model = $(call top_view,write_model.tcl,6_model_$(1)) VIEW_CORNER=$(1) VIEW_SPEF=$(TOP_FINAL_SPEF) \
+  VIEW_SDC=$(abspath constraints/rsm_top/model.sdc) VIEW_LIB=$(TOP_RESULTS)/rsm_top_$(1).lib \
+  VIEW_MACRO_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(abspath $(TOP_SLICE_VIEWS))/rsm_slice_$(1).lib"
+TOP_VIEW_INPUTS = flow/common/write_abstract.tcl flow/common/write_model.tcl constraints/rsm_top/model.sdc
+
+.PHONY: top-views
+top-views: top-final
+	$(call top_stage,abstract,$(TOP_VIEW_INPUTS),$(TOP_HASHES)/final.sha256,$(TOP_RESULTS)/rsm_top.lef,\
+	  $(call top_view,write_abstract.tcl,6_abstract) VIEW_LEF=$(TOP_RESULTS)/rsm_top.lef)
+	$(call top_stage,model_slow,$(TOP_VIEW_INPUTS),$(TOP_HASHES)/final.sha256,$(TOP_RESULTS)/rsm_top_slow.lib,$(call top_model,slow))
+	$(call top_stage,model_fast,$(TOP_VIEW_INPUTS),$(TOP_HASHES)/final.sha256,$(TOP_RESULTS)/rsm_top_fast.lib,$(call top_model,fast))
+	$(call top_stage,model_typical,$(TOP_VIEW_INPUTS),$(TOP_HASHES)/final.sha256,$(TOP_RESULTS)/rsm_top_typical.lib,\
+	  $(call top_model,typical))

@@ -10,6 +10,13 @@ gds = "build/orfs/results/asap7/rsm_slice/base/6_final.gds"
 name = "fakeram_256x64"
 model = ["rtl/macro_models/fakeram_256x64.v"]
 
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement; the RTL leaves the scan inputs open and ties the scan outputs low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rsm_slice/func.sdc"]

@@ -14,15 +14,23 @@ model = ["rtl/macro_models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.v"]
 
-# The stack slice, hardened by its own flow; its abstract is written from the placed slice for now
+# The stack slice, hardened by its own flow; its views are written from the routed slice
 [[macro]]
 name = "rsm_slice"
 lef = "build/orfs/results/asap7/rsm_slice/base/rsm_slice.lef"
+gds = "build/orfs/results/asap7/rsm_slice/base/6_final.gds"
 
 [macro.lib]
 slow = "build/orfs/results/asap7/rsm_slice/base/rsm_slice_slow.lib"
 fast = "build/orfs/results/asap7/rsm_slice/base/rsm_slice_fast.lib"
 typical = "build/orfs/results/asap7/rsm_slice/base/rsm_slice_typical.lib"
+
+# Scan chains of the top's own flops
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_out[16]", "scan_out[17]", "scan_out[18]"]
+stage = "layout"
+reason = "the top's own chains are stitched by location after global placement; the RTL leaves their scan inputs open and ties their scan outputs low"
 
 [[mode]]
 name = "func"

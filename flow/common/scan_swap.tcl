@@ -9,8 +9,17 @@ set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 # no pin floats and no placeholder cells are placed.
 set swapped 0
 set kept {}
+set unscanned {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+
+  # Keep the reset synchronizers and the first stage of each synchronizer out of the chains
+  # No scan flop has an asynchronous reset, and a first stage must feed its second stage alone,
+  # so both stay plain flops and are listed.
+  if { [regexp {^DFFASRHQN} $master_name] || [string match *sync_stage1* [$inst getName]] } {
+    lappend unscanned "[$inst getName] ($master_name)"
+    continue
+  }
   if { ![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} $master_name -> edge size flavour] } {
     if { [regexp {^(DFF|DHL|DLL|SDF)} $master_name] } {
       lappend kept "[$inst getName] ($master_name)"
@@ -32,6 +41,10 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Scan flops swapped: $swapped"
+puts "Flops left out of the chains: [llength $unscanned]"
+foreach entry $unscanned {
+  puts "  $entry"
+}
 
 # Stop on flops without a scan twin
 if { [llength $kept] } {

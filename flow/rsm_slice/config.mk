@@ -12,7 +12,9 @@ COMMON_FLOW := $(PROJECT_DIR)/flow/common
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv)) \
                        $(PROJECT_DIR)/rtl/common/rsm_sram_256x64.sv
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_DIR)/constraints/rsm_slice/func.sdc
+export SLICE_CONSTRAINTS = $(PROJECT_DIR)/constraints/rsm_slice
+export SDC_FILE = $(SLICE_CONSTRAINTS)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
 
 # SRAM views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -55,15 +57,15 @@ export IO_PLACER_V = M3 M5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/release_blockages.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
+export SCAN_CHAINS = clk 0 4
 export POST_RESIZE_TCL = $(SLICE_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
 
-# Routing
+# Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Final report
-export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/layer_rc.tcl
+# Clock tree, routing and final settings
+include $(SLICE_FLOW)/route.mk

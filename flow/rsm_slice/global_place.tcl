@@ -1,5 +1,6 @@
-# Release the pin edge blockages
+# After global placement
 
+# Release the pin edge blockages
 set block [ord::get_db_block]
 set released 0
 foreach blockage [$block getBlockages] {
@@ -9,3 +10,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "Partial blockages released: $released"
+
+# Stitch the scan chains
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]

@@ -14,13 +14,15 @@ SLICE_VIEWS ?= $(PROJECT_DIR)/build/orfs/results/asap7/rsm_slice/base
 export SLICE_LEF ?= $(SLICE_VIEWS)/rsm_slice.lef
 export SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/rsm_slice_slow.lib
 export SLICE_FAST_LIB ?= $(SLICE_VIEWS)/rsm_slice_fast.lib
+export SLICE_GDS ?= $(SLICE_VIEWS)/6_final.gds
 
 # Sources and constraints
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_DIR)/constraints/rsm_top/func.sdc
-export TOP_SDC = $(SDC_FILE)
+export TOP_CONSTRAINTS = $(PROJECT_DIR)/constraints/rsm_top
+export SDC_FILE = $(TOP_CONSTRAINTS)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
 
 # Macro views
 REGFILE_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -44,6 +46,9 @@ export SYNTH_SCRIPT = $(COMMON_FLOW)/synth.tcl
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4
 export SCAN_ENABLE_PORT = scan_en
+
+# Scan flops replace the plain ones before the floorplan
+export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 
 # Floorplan
 # The outline follows from the slice's LEF, the channel between slices, the band rows and the strip height.
@@ -70,14 +75,17 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/ports.tcl
 # Timing-driven placement, repair_design and repair_timing all add buffers, and each step's new
 # cells are connected to their supplies before its database is written.
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/reconnect.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export SCAN_CHAINS = clk 16 2 pclk 18 1
 export POST_RESIZE_TCL = $(TOP_FLOW)/reconnect.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/clamps.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/reconnect.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
 
-# Routing
+# Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and final settings
+include $(TOP_FLOW)/route.mk

@@ -15,3 +15,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if {$extra} {
   utl::error FLW 931 "$extra cells outside the VDD_RT band touch traversal port nets"
 }
+
+# Fix the clamps beside the slice pins
+source [file join [file dirname [info script]] clamps_place.tcl]

@@ -1,0 +1,124 @@
+# Scan chain order by clock arrival
+
+source [file join [file dirname [info script]] scan_order.tcl]
+
+set block [ord::get_db_block]
+set bin_ps 15.0
+
+# Reorder each chain so that clock arrival falls along it
+# Chains were stitched by location before the tree, and neighbours on gated and ungated branches
+# then differ by up to 70 ps, which fails hold on the link. Each chain keeps its flops, and takes
+# them in falling bins of fast-corner clock arrival, each bin in lanes by location. A link then
+# never runs into a flop clocked more than one bin later.
+set report {}
+foreach {clock first count} $::env(SCAN_CHAINS) {
+  for { set index $first } { $index < $first + $count } { incr index } {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+
+    # Trace the chain's flop to flop links
+    set entry [$scan_in getNet]
+    set flops {}
+    set net $entry
+    while { 1 } {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] == "SI" && [string match SDF* [[$inst getMaster] getName]] } {
+          set next $inst
+        }
+      }
+      if { $next == "" && [llength $flops] == 0 } {
+        # The scan input has a buffer of its own
+        set buffered ""
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+            set buffered [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
+        if { $buffered == "" } {
+          utl::error FLW 921 "chain $index: no flop or buffer after scan_in"
+        }
+        set net $buffered
+        set entry $net
+        continue
+      }
+      if { $next == "" } {
+        break
+      }
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    }
+
+    # Find the scan output's pin on the last flop's net
+    # The walk goes back from the port through its output buffer to the net the last flop drives.
+    set exit_pin [$block findBTerm "scan_out\[$index\]"]
+    while { 1 } {
+      set out_net [$exit_pin getNet]
+      set driver ""
+      foreach iterm [$out_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver == "" } {
+        utl::error FLW 920 "chain $index: scan_out has no driver"
+      }
+      set driver_inst [$driver getInst]
+      if { [string match SDF* [[$driver_inst getMaster] getName]] } {
+        break
+      }
+      if { ![regexp {^BUF} [[$driver_inst getMaster] getName]] } {
+        utl::error FLW 922 "chain $index: scan_out is driven by [$driver_inst getName]"
+      }
+      set exit_pin [$driver_inst findITerm A]
+    }
+    if { $driver_inst != [lindex $flops end] } {
+      utl::error FLW 923 "chain $index: scan_out follows [$driver_inst getName], not the chain's last flop"
+    }
+
+    # Bin the flops by fast-corner clock arrival, latest first
+    set bins [dict create]
+    set arrivals {}
+    foreach inst $flops {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+      lappend arrivals $arrival
+      dict lappend bins [expr { -int(floor($arrival / $bin_ps)) }] $inst
+    }
+    set ordered {}
+    set pin_box [$scan_in getBBox]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    foreach bin [lsort -integer [dict keys $bins]] {
+      set part [scan_order [dict get $bins $bin] $pin_x $pin_y]
+      lappend ordered {*}$part
+      lassign [[lindex $part end] getLocation] pin_x pin_y
+    }
+
+    # Connect the new order
+    foreach inst $ordered {
+      [$inst findITerm SI] disconnect
+    }
+    [[lindex $ordered 0] findITerm SI] connect $entry
+    for { set position 1 } { $position < [llength $ordered] } { incr position } {
+      set previous [lindex $ordered [expr { $position - 1 }]]
+      [[lindex $ordered $position] findITerm SI] connect [[$previous findITerm QN] getNet]
+    }
+    set last_net [[[lindex $ordered end] findITerm QN] getNet]
+    if { $last_net == "NULL" } {
+      set last_net [odb::dbNet_create $block "[[lindex $ordered end] getName]_scan_qn"]
+      [[lindex $ordered end] findITerm QN] connect $last_net
+    }
+    $exit_pin disconnect
+    $exit_pin connect $last_net
+    lappend report [format "chain %2d: %5d flops in %d arrival bins from %.1f to %.1f ps" $index [llength $ordered] \
+      [dict size $bins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+estimate_parasitics -placement
+puts "Scan chains reordered by clock arrival:"
+foreach line $report {
+  puts "  $line"
+}

@@ -1,0 +1,18 @@
+# rsm_slice settings from the clock tree on
+
+# Clock tree
+# The SRAM clock pins leave the tree before it is built and join it beside the clock gates after.
+# Timing repair then runs in the post-tree hook, against constraints read with the tree built.
+export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Trim the delay chain that the tree builder puts ahead of the ungated registers
+export CTS_TRIM_REGISTER_DELAY = 1
+
+# Hold margin after the tree
+# Flat timing of a block inside the top reads hold 4 to 6 ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 8
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/layer_rc.tcl
