@@ -9,7 +9,7 @@ JOBS ?= 8
 export BUILD_DIR
 
 .PHONY: help test ci model lint bench mutants flow-checks early floorplan-check images signoff views clean \
-  final-checks power-cycle clamp-check
+  final-checks power-cycle clamp-check bumps
 
 help:
 	@echo "make test        CI: lock, design, bench, mutants, slice flow to placement, early sign-off, floorplan check"
@@ -123,6 +123,12 @@ views:
 	cp constraints/rsm_top/func.sdc constraints/rsm_top/iso.sdc constraints/rsm_top/shift.sdc $(VIEWS)/rsm_top/
 	cp upf/rsm.upf $(VIEWS)/upf/
 	@echo "Hand-off views in $(VIEWS)"
+
+# Bump map and the IR sources of both levels, written from the slice's LEF
+bumps:
+	@mkdir -p $(BUILD_DIR)/bumps
+	tclsh scripts/bump_map.tcl $(SLICE_RESULTS)/rsm_slice.lef 5 8 49.68 signoff/rsm_top.bumps.toml \
+	  signoff/rsm_slice.bumps.toml $(BUILD_DIR)/bumps u_slice0
 
 # Pictures of the placed levels
 images: slice-image top-image

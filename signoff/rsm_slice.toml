@@ -1,4 +1,4 @@
-include = "signoff/rsm_slice.limits.toml"
+include = ["signoff/rsm_slice.limits.toml", "signoff/rsm_slice.bumps.toml"]
 design = "designs/rsm_slice.json"
 
 [files]

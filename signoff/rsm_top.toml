@@ -1,4 +1,4 @@
-include = "signoff/rsm_top.limits.toml"
+include = ["signoff/rsm_top.limits.toml", "signoff/rsm_top.bumps.toml"]
 design = "designs/rsm_top.json"
 
 [files]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] .. .. scripts bump_map.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,12 +15,20 @@ lassign [dict get $outline strip] strip_bottom strip_top
 # Connect the supplies
 connect_supplies
 
+# Bound the switched grid
+# pdngen draws a domain's grid only inside its region, so this region over the band and the slice
+# row holds the VDD_RT straps. It stops 1 um short of the strip, the M9 end-to-end spacing, and is
+# removed once the grid is built.
+set rt_top [expr {$strip_bottom - 1.0}]
+set rt_region [odb::dbRegion_create $block RT_GRID]
+odb::dbBox_create $rt_region [expr {round($core_x0 * $dbu)}] [expr {round(($core_y0 - 0.7) * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($rt_top * $dbu)}]
+
 # Voltage domains
-set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_RT
-set_voltage_domain -name PD_RT -region PD_RT -power VDD_RT -ground VSS
+set_voltage_domain -name CORE -power VDD_AON -ground VSS
+set_voltage_domain -name PD_RT -region RT_GRID -power VDD_RT -ground VSS
 
 # Strip rails and straps
-# Only the strip has rows outside the band, so the core grid's rails and M8 straps lie in the strip.
 # M6 carries no strap, because it holds most of the east-west crossing over the register files.
 # The M5 to M8 stacks keep two rows of cuts to spare the M6 tracks under each M8 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -27,20 +36,36 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.8 -pitch 5.4 -offset [expr {$strip_bottom - $core_y0 + 1.0}]
 
-# Block straps on M9
-# Each group carries VDD_RT, VSS and VDD_AON, so bumps of either rail land on the slices and the strip alike.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -nets {VDD_RT VSS VDD_AON}
+# Spread VDD_AON along the strip on M8
+# The strip's VDD_AON bumps stand 100 um apart, so M8 carries the current east and west of each.
+# Sixteen straps of the widest M8 at the wide-metal spacing fill the strip's height.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset [expr {$strip_bottom - $core_y0 + 2.34}] \
+  -nets {VSS VDD_AON}
+
+# Lay the strip's M9 under the bump pads
+lassign [m9_stripe_settings $outline VDD_AON] m9_offset m9_nets
+add_pdn_stripe -grid core -layer M9 -width $::m9_width -spacing [expr {$::m9_step - $::m9_width}] \
+  -pitch [expr {2 * $::m9_step}] -offset $m9_offset -nets $m9_nets
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Switched band and slice row
+define_pdn_grid -name switched -voltage_domains PD_RT -pins M9
+add_pdn_stripe -grid switched -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid switched -layer M2 -width 0.018 -followpins
+lassign [m9_stripe_settings $outline VDD_RT] m9_offset m9_nets
+add_pdn_stripe -grid switched -layer M9 -width $::m9_width -spacing [expr {$::m9_step - $::m9_width}] \
+  -pitch [expr {2 * $::m9_step}] -offset $m9_offset -nets $m9_nets
+add_pdn_connect -grid switched -layers {M1 M2}
+add_pdn_connect -grid switched -layers {M2 M9} -cut_pitch 0.114
+
 # Slices
-# The slice brings its VDD and VSS out on M8, and the M9 straps reach them through this grid.
-define_pdn_grid -name slices -macro -cells rsm_slice -voltage_domains CORE -grid_over_boundary
+# The slice brings its VDD and VSS out on M8, and the switched grid's M9 lands on them.
+define_pdn_grid -name slices -macro -cells rsm_slice -voltage_domains PD_RT -grid_over_boundary
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 # Register files
@@ -49,12 +74,3 @@ define_pdn_grid -name regfiles -macro -cells fakeregfile_64x64 -voltage_domains 
 add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
-
-# Port buffer band
-define_pdn_grid -name band -voltage_domains PD_RT
-add_pdn_stripe -grid band -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid band -layer M2 -width 0.018 -followpins
-# The band's own M9 straps lie exactly on the block's VDD_RT and VSS straps, because a region's grid connects only to its own shapes.
-add_pdn_stripe -grid band -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -nets {VDD_RT VSS}
-add_pdn_connect -grid band -layers {M1 M2}
-add_pdn_connect -grid band -layers {M2 M9} -cut_pitch 0.114
