@@ -41,7 +41,7 @@ bench:
 
 mutants:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/$$level.function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/$$level.function || exit 1; \
 	done
 
 # Early sign-off on the placed slice and the synthesized top

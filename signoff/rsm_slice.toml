@@ -17,6 +17,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement; the RTL leaves the scan inputs open and ties the scan outputs low"
 
+# Coverage
+[[coverage.exclude]]
+module = "rsm_slice_events"
+text = ["drop_total > 5'd15"]
+reason = "the drop backlog never passes 15: it grows only in a cycle in which both lanes drop a row, every push that drops a row writes bank 0, and only one of them a cycle can take bank 0, so the surplus waits in the replay queue, which the replay credit bounds; two overflowing pushes on every slot of every slice in every cycle (bench run blocks) give a backlog of 13. This is an argument and a measurement, not a proof"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rsm_slice/func.sdc"]

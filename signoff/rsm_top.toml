@@ -32,6 +32,12 @@ ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_out[16]", "scan_out[
 stage = "layout"
 reason = "the top's own chains are stitched by location after global placement; the RTL leaves their scan inputs open and ties their scan outputs low"
 
+# Coverage
+[[coverage.exclude]]
+module = "rsm_slice_events"
+text = ["drop_total > 5'd15"]
+reason = "the drop backlog never passes 15: it grows only in a cycle in which both lanes drop a row, every push that drops a row writes bank 0, and only one of them a cycle can take bank 0, so the surplus waits in the replay queue, which the replay credit bounds; two overflowing pushes on every slot of every slice in every cycle (bench run blocks) give a backlog of 13. This is an argument and a measurement, not a proof"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rsm_top/func.sdc"]

@@ -29,6 +29,9 @@ module rsm_tb;
   // The slices leave reset at least 18 clk cycles after rst_n rises.
   localparam int RELEASE_EDGES = 18;
 
+  // latency of a pop that meets no bank conflict, no held operation and no refill
+  localparam int POP_LATENCY = 5;
+
   typedef struct packed {
     logic [1:0] op;
     logic first;
@@ -415,6 +418,7 @@ module rsm_tb;
   int latency_bound = 0;
   int bound_exempt_slot = -1;
   int isolated_latency = 0;
+  int isolated_shortest = 1000;
   int isolated_pops = 0;
   bit window_on = 0;
   longint window_cycles = 0;
@@ -477,6 +481,7 @@ module rsm_tb;
             if (measure_latency) begin
               isolated_pops++;
               if (latency > isolated_latency) isolated_latency = latency;
+              if (latency < isolated_shortest) isolated_shortest = latency;
             end
           end
         end
@@ -1141,6 +1146,8 @@ module rsm_tb;
     measure_latency = 0;
     $display("latency: %0d isolated pops, longest %0d cycles", isolated_pops, isolated_latency);
     $display("FIGURE pop_latency_cycles %0d", isolated_latency);
+    if (isolated_shortest != POP_LATENCY || isolated_latency != POP_LATENCY)
+      fail($sformatf("latency: isolated pops took %0d to %0d cycles, expected exactly %0d", isolated_shortest, isolated_latency, POP_LATENCY));
 
     // Every slot gets a depth unlike its neighbours', and the slots are popped in turn on the
     // other port, so pointers written to the wrong slot show as a wrong entry or EMPTY.
@@ -1469,12 +1476,38 @@ module rsm_tb;
              window_ops, window_cycles, real'(window_ops) / real'(window_cycles), window_ready_low,
              100.0 * real'(window_ready_low) / real'(8 * window_cycles));
     wait_axi_quiet("replay", 3000);
+
+    // Six slots of each slice park a pop while AR is held, so that refill reads queue up
+    // behind the one shown on AR, and are issued in turn once AR is released.
+    $display("%0.1f ns: replay: 24 refill reads wait behind a held AR channel", $realtime);
+    l1.reorder = 0;
+    l1.read_latency_min = 6;
+    l1.read_latency_max = 6;
+    spaced_pushes = 1;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int pair = 0; pair < 3; pair++) script_fill_pair(slice, 2 * pair, 2 * pair + 1, DEPTH, 1);
+      for (int pair = 0; pair < 3; pair++) script_fill_pair(slice, 2 * pair, 2 * pair + 1, 4, 0, 30);
+    end
+    wait_quiet("replay AR fill", 3000);
+    spaced_pushes = 0;
+    wait_axi_quiet("replay AR fill", 2000);
+    for (int slice = 0; slice < slice_count; slice++) for (int pair = 0; pair < 3; pair++) script_pop_pair(slice, 2 * pair, 2 * pair + 1, DEPTH);
+    wait_quiet("replay AR on-chip pops", 2000);
+    l1.ar_ready_percent = 0;
+    for (int slice = 0; slice < slice_count; slice++) for (int pair = 0; pair < 3; pair++) script(slice, pop_of(2 * pair), 1, pop_of(2 * pair + 1), 1);
+    wait_cycles(100);
+    if (model.pops_total() != 24) fail($sformatf("%0d pops outstanding with AR held, expected the 24 parked ones", model.pops_total()));
+    l1.ar_ready_percent = 100;
+    for (int slice = 0; slice < slice_count; slice++) for (int pair = 0; pair < 3; pair++) script_pop_pair(slice, 2 * pair, 2 * pair + 1, 4);
+    wait_quiet("replay AR refills", 3000);
+    wait_axi_quiet("replay AR", 2000);
   endtask
 
   // drops and restarts at the smallest and largest BLOCKS
   task automatic test_blocks();
     logic [31:0] drops_before;
     int certain_before;
+    int long_bursts;
     // Rays in the first and last slot overflow twice, far apart, so the second row drops.
     $display("%0.1f ns: blocks: BLOCKS 1, deep rays in the first and last slot", $realtime);
     apb_read(REG_CNT_DROPS, drops_before);
@@ -1500,6 +1533,27 @@ module rsm_tb;
     run_traffic("blocks 1 pops", 1000);
     stop_traffic("blocks 1");
     wait_axi_quiet("blocks 1", 3000);
+
+    // Every slot holds its one spilled block, so each overflow below drops a row, and both
+    // ports overflow a slot every cycle.
+    $display("%0.1f ns: blocks: BLOCKS 1, every slot drops a row, two a cycle", $realtime);
+    apb_read(REG_CNT_DROPS, drops_before);
+    certain_before = model.certain_drops;
+    spaced_pushes = 1;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int pair = 0; pair < slot_count / 2; pair++) script_fill_pair(slice, 2 * pair, 2 * pair + 1, DEPTH, 1);
+      for (int slot = 0; slot < slot_count; slot++) script(slice, push_of(slot, 1, 0), 1, '0, 0, 1, 8);
+      for (int pair = 0; pair < slot_count / 2; pair++) script_fill_pair(slice, 2 * pair, 2 * pair + 1, 3, 0);
+    end
+    wait_quiet("blocks 1 drop fill", 3000);
+    wait_axi_quiet("blocks 1 drop fill", 2000);
+    for (int slice = 0; slice < slice_count; slice++) for (int pair = 0; pair < slot_count / 2; pair++) script(slice, push_of(2 * pair, 1, 0), 1, push_of(2 * pair + 1, 1, 0), 1);
+    wait_quiet("blocks 1 drops", 1000);
+    spaced_pushes = 0;
+    for (int slice = 0; slice < slice_count; slice++) for (int pair = 0; pair < slot_count / 2; pair++) script_pop_pair(slice, 2 * pair, 2 * pair + 1, DEPTH - 2);
+    wait_quiet("blocks 1 drop pops", 3000);
+    check_drops("blocks 1 drops", drops_before, certain_before);
+    wait_axi_quiet("blocks 1 drops", 2000);
     check_counters("blocks 1");
 
     commit(16, bases_b);
@@ -1517,6 +1571,25 @@ module rsm_tb;
     wait_axi_quiet("blocks 16 bursts", 2000);
     script_one(0, 1, pop_of(5), DEPTH + 49);
     wait_quiet("blocks 16 bursts", 3000);
+
+    // Eleven blocks of one ray spill far apart behind a held AW channel, so that no row drops
+    // and at least eight adjacent blocks wait together for their bursts.
+    $display("%0.1f ns: blocks: BLOCKS 16, eleven adjacent blocks wait behind AW", $realtime);
+    long_bursts = axi_check.burst_histogram[3];
+    l1.aw_ready_percent = 0;
+    spaced_pushes = 1;
+    script_fill(0, 0, 6, DEPTH, 1);
+    script_fill(0, 0, 6, 44, 0, 12);
+    wait_quiet("blocks 16 long bursts", 2000);
+    spaced_pushes = 0;
+    wait_cycles(20);
+    l1.aw_ready_percent = 100;
+    wait_axi_quiet("blocks 16 long bursts", 2000);
+    $display("%0.1f ns: blocks: AW bursts of 1 to 4 beats: %0d %0d %0d %0d", $realtime, axi_check.burst_histogram[0],
+             axi_check.burst_histogram[1], axi_check.burst_histogram[2], axi_check.burst_histogram[3]);
+    if (axi_check.burst_histogram[3] == long_bursts) fail("eleven adjacent blocks of one ray waited behind AW and none left in a burst of four beats");
+    script_one(0, 1, pop_of(6), DEPTH + 45);
+    wait_quiet("blocks 16 long burst pops", 3000);
 
     $display("%0.1f ns: blocks: BLOCKS 16, rays past 16 blocks", $realtime);
     apb_read(REG_CNT_DROPS, drops_before);
@@ -1675,6 +1748,29 @@ module rsm_tb;
     if (restarts_seen - restarts_before != RAYS)
       fail($sformatf("commit: %0d rays answered RESTART after every slot's block was flushed, expected %0d", restarts_seen - restarts_before, RAYS));
     wait_axi_quiet("commit slot pops", 3000);
+
+    // spill and refill both blocks of eight rays a slice at BLOCKS 2
+    commit(2, bases_c);
+    $display("%0.1f ns: commit: BLOCKS 2, two blocks a ray", $realtime);
+    spaced_pushes = 1;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int pair = 0; pair < 4; pair++) script_fill_pair(slice, 2 * pair, 2 * pair + 1, DEPTH, 1);
+      for (int pair = 0; pair < 4; pair++) script_fill_pair(slice, 2 * pair, 2 * pair + 1, 8, 0, 10);
+    end
+    wait_quiet("commit blocks 2 fill", 3000);
+    spaced_pushes = 0;
+    wait_axi_quiet("commit blocks 2 fill", 3000);
+    for (int slice = 0; slice < slice_count; slice++) for (int pair = 0; pair < 4; pair++) script_pop_pair(slice, 2 * pair, 2 * pair + 1, DEPTH + 9);
+    wait_quiet("commit blocks 2 pops", 3000);
+    push_percent = 70;
+    pop_live_rays = 0;
+    depth_cap = 40;
+    run_traffic("commit blocks 2", 1000);
+    push_percent = 10;
+    pop_live_rays = 1;
+    run_traffic("commit blocks 2 pops", 1000);
+    stop_traffic("commit blocks 2");
+    wait_axi_quiet("commit blocks 2", 3000);
   endtask
 
   // presetn alone, and optionally an APB write in the first pclk cycle after it
@@ -1816,6 +1912,119 @@ module rsm_tb;
     apb_write(REG_CTRL, 1);
     wait_ports_open("after the last presetn", 1000);
     run_traffic("reset end", 500);
+    stop_traffic("reset end");
+    wait_axi_quiet("reset end", 3000);
+
+    // presetn in the middle of a counter read, and a counter read in its first pclk cycle
+    for (int delay = 0; delay < 4; delay++) reset_apb_under_counter_read(delay);
+
+    // short rst_n pulses at every phase of a counter read, some close enough to meet the
+    // reload of the one before
+    reset_under_counter_reads();
+
+    // scan_mode raised and dropped while rst_n is held
+    $display("%0.1f ns: reset: scan_mode raised in the middle of rst_n", $realtime);
+    fork
+      reset_clk(30);
+      begin
+        wait_cycles(8);
+        scan_mode = 1;
+        wait_cycles(15);
+        scan_mode = 0;
+      end
+    join
+
+    // presetn cleared the committed record, so only a commit opens the ports again
+    wait_cycles(200);
+    apb_expect(REG_STATUS, 32'h3, 32'h0, "STATUS after the rst_n pulses with no committed record");
+    commit(4, bases_b);
+    run_traffic("reset after the pulses", 500);
+  endtask
+
+  // The master abandons a read of CNT_SPILLS when presetn falls a number of pclk cycles into
+  // it. A read of CNT_OPS in the first pclk cycle after presetn must wait for the synchronizer
+  // and then answer its own count, not the one that was abandoned.
+  task automatic reset_apb_under_counter_read(int delay);
+    int waited = 0;
+    if (32'(ops_accepted) == 32'(l1.w_beats)) fail("CNT_OPS and CNT_SPILLS hold the same count, so a stale answer would pass");
+    @(posedge pclk);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= 0;
+    apb_paddr <= REG_CNT_SPILLS;
+    @(posedge pclk);
+    apb_penable <= 1;
+    repeat (delay) @(posedge pclk);
+    #(pclk_period * 0.4);
+    presetn = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    @(posedge pclk);
+    #(pclk_period * 0.2);
+    presetn = 1;
+
+    // setup phase in the first pclk cycle, held until pready
+    apb_psel = 1;
+    apb_paddr = REG_CNT_OPS;
+    @(posedge pclk);
+    apb_penable <= 1;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (!apb_pready && waited < 50);
+    apb_psel <= 0;
+    apb_penable <= 0;
+    $display("%0.1f ns: reset: presetn %0d pclk cycles into a counter read, the read after it took %0d cycles, PSLVERR %b, data %h",
+             $realtime, delay, waited, apb_pslverr, apb_prdata);
+    if (!apb_pready) fail("a counter read in the first pclk cycle after presetn got no pready in 50 pclk cycles");
+    else if (waited > 11) fail($sformatf("a counter read in the first pclk cycle after presetn took %0d pclk cycles", waited));
+    else if (apb_pslverr || apb_prdata != 32'(ops_accepted))
+      fail($sformatf("a counter read in the first pclk cycle after presetn gave PSLVERR %b and %h, expected %h", apb_pslverr, apb_prdata, 32'(ops_accepted)));
+    @(posedge pclk);
+  endtask
+
+  // Counter reads run back to back while rst_n pulses start at steps of four clk cycles
+  // into a read. A read answers the count, or PSLVERR with data 0 while the clk domain is in
+  // reset, and the count is 0 once a pulse has begun because no traffic runs.
+  task automatic reset_under_counter_reads();
+    logic [31:0] count_before;
+    bit reading = 1;
+    int read_starts = 0;
+    int pulses = 0;
+    int refused = 0;
+    int counted = 0;
+    apb_expect(REG_CNT_OPS, '1, 32'(ops_accepted), "CNT_OPS before the rst_n pulses");
+    count_before = 32'(ops_accepted);
+    $display("%0.1f ns: reset: rst_n pulses under counter reads", $realtime);
+    fork
+      while (reading) begin
+        logic [31:0] data;
+        bit error;
+        int pulses_at_start;
+        pulses_at_start = pulses;
+        read_starts++;
+        apb_access(0, REG_CNT_OPS, 0, data, error);
+        if (error) refused++;
+        else counted++;
+        if (error && data != 0) fail($sformatf("a counter read refused around rst_n returned data %h", data));
+        if (!error && data != 0 && (pulses_at_start > 0 || data != count_before))
+          fail($sformatf("a counter read around rst_n returned %h, expected %h or 0", data, pulses_at_start > 0 ? 32'h0 : count_before));
+      end
+      begin
+        for (int step = 0; step < 16; step++) begin
+          int starts;
+          starts = read_starts;
+          wait (read_starts != starts);
+          wait_cycles(4 * step);
+          pulses++;
+          reset_clk(6);
+        end
+        wait_cycles(200);
+        reading = 0;
+      end
+    join
+    $display("%0.1f ns: reset: %0d rst_n pulses, %0d counter reads refused and %0d answered", $realtime, pulses, refused, counted);
+    if (refused == 0 || counted == 0) fail("the counter reads around the rst_n pulses were never both refused and answered");
   endtask
 
   // pop every ray once, which must answer EMPTY
@@ -1889,6 +2098,65 @@ module rsm_tb;
     run_traffic("power end", 1000);
     stop_traffic("power end");
     wait_axi_quiet("power end", 3000);
+
+    // Two pops of slice 1 park on slow refills and the slices power off under them. The
+    // refills return to the fresh slice, which must discard them, keep the slots as they
+    // are and return both credits.
+    $display("%0.1f ns: power: two refills outstanding across a power cycle", $realtime);
+    spaced_pushes = 1;
+    script_fill(1, 0, 5, DEPTH, 1);
+    script_fill(1, 1, 6, DEPTH, 1);
+    script_fill(1, 0, 5, 4, 0, 30);
+    script_fill(1, 1, 6, 4, 0, 30);
+    wait_quiet("power refill fill", 2000);
+    spaced_pushes = 0;
+    wait_axi_quiet("power refill fill", 2000);
+    l1.read_latency_min = 600;
+    l1.read_latency_max = 600;
+    script_pop_pair(1, 5, 6, DEPTH + 1);
+    wait_reads(2, "power parked pops", 1000);
+    watch_ack = 0;
+    power_off();
+    ack_expected = 1;
+    watch_ack = 1;
+    wait_cycles(20);
+    watch_ack = 0;
+    power_on();
+    ack_expected = 0;
+    watch_ack = 1;
+    wait_ports_open("after power-on with refills outstanding", 1000);
+    if (axi_check.outstanding_reads != 2) fail($sformatf("%0d of 2 slow refills still outstanding after power-on, so none reaches the fresh slice", axi_check.outstanding_reads));
+    script_one(1, 0, push_of(5, 2, 1));
+    script_one(1, 1, push_of(6, 1, 1));
+    wait_quiet("power pushes before the late refills", 1000);
+    wait_reads(0, "power late refills", 1000);
+    wait_cycles(40);
+    l1.read_latency_min = 6;
+    l1.read_latency_max = 6;
+    script_pop_pair(1, 5, 6, 3);
+    wait_quiet("power pops after the late refills", 1000);
+
+    // two more refills of slice 1, which need both credits back
+    spaced_pushes = 1;
+    for (int slot = 7; slot < 9; slot++) script_fill(1, slot % 2, slot, DEPTH, 1);
+    for (int slot = 7; slot < 9; slot++) script_fill(1, slot % 2, slot, 4, 0, 30);
+    wait_quiet("power credit fill", 2000);
+    spaced_pushes = 0;
+    wait_axi_quiet("power credit fill", 2000);
+    script_pop_pair(1, 8, 7, DEPTH + 5);
+    wait_quiet("power credit pops", 2000);
+    wait_axi_quiet("power late refills", 3000);
+  endtask
+
+  // wait until a number of refill reads are outstanding on AXI
+  task automatic wait_reads(int reads, string what, int limit);
+    int waited = 0;
+    while (axi_check.outstanding_reads != reads && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (axi_check.outstanding_reads != reads)
+      fail($sformatf("%s: %0d refill reads outstanding after %0d cycles, expected %0d", what, axi_check.outstanding_reads, limit, reads));
   endtask
 
   // random rsp_ready and request gaps
