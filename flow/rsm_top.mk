@@ -9,7 +9,7 @@ TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 
 # Placement and repair results depend on the thread count, so it is fixed here.
-TOP_THREADS := 4
+TOP_THREADS := 6
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on the command line.
 # DFFHQx4 has no scan twin, and scan flops and clock gates stay usable for sizing. The weak xp
@@ -44,7 +44,7 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/common/scan_stitch.tcl flow/common/scan_
 TOP_REPAIR_INPUTS = $(TOP_SETTINGS) $(addprefix flow/rsm_top/,clamps.tcl reconnect.tcl supplies.tcl)
 TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl \
-  $(addprefix flow/rsm_top/,cts_post.tcl reconnect.tcl supplies.tcl)
+  $(addprefix flow/rsm_top/,cts_post.tcl slice_clocks.tcl reconnect.tcl supplies.tcl)
 TOP_ROUTE_INPUTS = flow/rsm_top/route.mk
 TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl $(TOP_SLICE_GDS)
 

@@ -144,9 +144,19 @@ proc nearest_sink { sinks root_name pin_x pin_y } {
   return [list $best $best_distance]
 }
 
+# Give each SRAM a clock buffer of its own at its clock pins
+# The buffer takes its clock from the chosen net and drives only the SRAM's pins, so a clock gate
+# far from the SRAM costs one long wire to one buffer input, not to the SRAM pins.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_count 0
 foreach entry $::detached_clocks {
   lassign $entry inst_name pin_name root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  dict lappend pins_by_sram $inst_name [list $pin_name $root_name]
+}
+dict for {inst_name pins} $pins_by_sram {
+  set sram [$block findInst $inst_name]
+  lassign [lindex $pins 0] pin_name root_name
+  set iterm [$sram findITerm $pin_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
   lassign [nearest_sink $gate_sinks $root_name $pin_x $pin_y] best best_distance
   set kind "clock gate"
@@ -157,8 +167,20 @@ foreach entry $::detached_clocks {
   if { $best == "" } {
     utl::error FLW 910 "no clock gate or register below $root_name for $inst_name/$pin_name"
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its nearest %s" $inst_name $pin_name [$best getName] \
+
+  # Place the buffer at the clock pin, for detailed placement to legalize
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$sram_count"]
+  set clock_net [odb::dbNet_create $block "clknet_sram_$sram_count"]
+  $clock_net setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $clock_net
+  foreach pin $pins {
+    [$sram findITerm [lindex $pin 0]] connect $clock_net
+  }
+  incr sram_count
+  puts [format "%s on %s through %s, %.1f um from its nearest %s" $inst_name [$best getName] [$buffer getName] \
     [expr { double($best_distance) / [$block getDbUnitsPerMicron] }] $kind]
 }
 

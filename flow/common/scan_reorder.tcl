@@ -3,7 +3,37 @@
 source [file join [file dirname [info script]] scan_order.tcl]
 
 set block [ord::get_db_block]
-set bin_ps 15.0
+set bin_ps 5.0
+
+# Follow a net to the scan input it feeds, through buffers that drive one pin each
+proc scan_link_end { net } {
+  set buffers {}
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set follow ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [[$iterm getMTerm] getName] == "SI" && [string match SDF* $master] } {
+        return [list $iterm $buffers]
+      }
+      if { [regexp {^(BUF|HB)} $master] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0 } {
+          set follow $inst
+        }
+      }
+    }
+    if { $follow == "" } {
+      return [list "" {}]
+    }
+    lappend buffers $follow
+    set net [[$follow findITerm Y] getNet]
+  }
+  return [list "" {}]
+}
 
 # Reorder each chain so that clock arrival falls along it
 # Chains were stitched by location before the tree, and neighbours on gated and ungated branches
@@ -16,40 +46,28 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
 
     # Trace the chain's flop to flop links
-    set entry [$scan_in getNet]
+    # Port and hold buffers on a link drive one pin each, so a link is followed through them.
+    # The first link keeps its buffers as the chain's entry, and the others are noted for removal.
     set flops {}
-    set net $entry
+    set link_buffers {}
+    set net [$scan_in getNet]
+    set entry ""
     while { 1 } {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          continue
-        }
-        set inst [$iterm getInst]
-        if { [[$iterm getMTerm] getName] == "SI" && [string match SDF* [[$inst getMaster] getName]] } {
-          set next $inst
-        }
-      }
-      if { $next == "" && [llength $flops] == 0 } {
-        # The scan input has a buffer of its own
-        set buffered ""
-        foreach iterm [$net getITerms] {
-          if { ![$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
-            set buffered [[[$iterm getInst] findITerm Y] getNet]
-          }
-        }
-        if { $buffered == "" } {
-          utl::error FLW 921 "chain $index: no flop or buffer after scan_in"
-        }
-        set net $buffered
-        set entry $net
-        continue
-      }
+      lassign [scan_link_end $net] next buffers
       if { $next == "" } {
         break
       }
+      if { [llength $flops] == 0 } {
+        set entry [$next getNet]
+      } else {
+        lappend link_buffers {*}$buffers
+      }
+      set next [$next getInst]
       lappend flops $next
       set net [[$next findITerm QN] getNet]
+    }
+    if { [llength $flops] == 0 } {
+      utl::error FLW 921 "chain $index: no scan flop after scan_in"
     }
 
     # Find the scan output's pin on the last flop's net
@@ -70,7 +88,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       if { [string match SDF* [[$driver_inst getMaster] getName]] } {
         break
       }
-      if { ![regexp {^BUF} [[$driver_inst getMaster] getName]] } {
+      if { ![regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]] } {
         utl::error FLW 922 "chain $index: scan_out is driven by [$driver_inst getName]"
       }
       set exit_pin [$driver_inst findITerm A]
@@ -113,8 +131,19 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     }
     $exit_pin disconnect
     $exit_pin connect $last_net
-    lappend report [format "chain %2d: %5d flops in %d arrival bins from %.1f to %.1f ps" $index [llength $ordered] \
-      [dict size $bins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+    # Remove the old links' buffers, which now drive nothing
+    foreach buffer $link_buffers {
+      set output [[$buffer findITerm Y] getNet]
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      if { $output != "NULL" } {
+        odb::dbNet_destroy $output
+      }
+    }
+    lappend report [format "chain %2d: %5d flops in %d arrival bins from %.1f to %.1f ps, %d link buffers removed" \
+      $index [llength $ordered] [dict size $bins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [llength $link_buffers]]
   }
 }
 estimate_parasitics -placement

@@ -67,6 +67,10 @@ export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_post.tcl
 
+# Reports
+# The flow's per-stage timing reports on the whole top take longer than the stages they report on.
+export SKIP_REPORT_METRICS = 1
+
 # Placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
