@@ -17,6 +17,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement; the RTL leaves the scan inputs open and ties the scan outputs low"
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no test-mode logic of its own; the port keeps the slice's test interface as the specification gives it, and the top uses scan_mode for its resets and isolation"
+
 # Coverage
 [[coverage.exclude]]
 module = "rsm_slice_events"
