@@ -6,7 +6,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/rsm_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/rsm_top/base
 TOP_HASHES = $(TOP_WORK)/hashes/rsm_top
 TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
-TOP_PLACED_ODB = $(TOP_RESULTS)/3_6_place_repair_timing.odb
+TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 
 # Placement and repair results depend on the thread count, so it is fixed here.
 TOP_THREADS := 6
@@ -40,8 +40,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SETTINGS) flow/common/synth.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) flow/common/scan_swap.tcl scripts/bump_map.tcl $(addprefix flow/rsm_top/,outline.tcl \
   floorplan.tcl macros.tcl tapcell.tcl pdn.tcl pdn_post.tcl supplies.tcl)
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/common/scan_stitch.tcl flow/common/scan_order.tcl $(addprefix flow/rsm_top/,ports.tcl \
-  global_place.tcl clamps_place.tcl reconnect.tcl supplies.tcl)
-TOP_REPAIR_INPUTS = $(TOP_SETTINGS) $(addprefix flow/rsm_top/,clamps.tcl reconnect.tcl supplies.tcl)
+  global_place.tcl clamps_place.tcl place_repair.tcl reconnect.tcl supplies.tcl)
 TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl \
   $(addprefix flow/rsm_top/,cts_post.tcl slice_clocks.tcl reconnect.tcl supplies.tcl)
@@ -76,13 +75,10 @@ top-place: top-floorplan
 	$(call top_stage,place,$(TOP_PLACE_INPUTS),$(TOP_HASHES)/floorplan.sha256,$(TOP_RESULTS)/3_place.odb,do-place)
 
 top-repair: top-place
-	$(call top_stage,repair,$(TOP_REPAIR_INPUTS),$(TOP_HASHES)/place.sha256,$(TOP_PLACED_ODB),do-3_6_place_repair_timing)
 	$(MAKE) --no-print-directory top-check
 
-# The clock tree starts from the repaired placement
-top-cts: top-repair
-	cmp -s $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_place.odb || cp $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_place.odb
-	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_HASHES)/repair.sha256,$(TOP_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_HASHES)/place.sha256,$(TOP_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
 
 top-route: top-cts
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_HASHES)/cts.sha256,$(TOP_RESULTS)/5_route.odb,\

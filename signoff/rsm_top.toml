@@ -116,12 +116,12 @@ sdc = ["constraints/rsm_top/shift.sdc"]
 
 # Port budgets beyond the specification's
 
-# Scan ports: a quarter of the clock period, like the chains' own SDC budget
+# Scan inputs: a quarter of the clock period, like the chains' own SDC budget; scan outputs are
+# timed only in shift
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func", "iso"]
 input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
 
 # Shift: only the chains move at 10 ns, and every other port keeps its functional budget
 [[timing.port]]

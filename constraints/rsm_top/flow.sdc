@@ -10,7 +10,8 @@ source $::env(TOP_CONSTRAINTS)/func.sdc
 # and is static in every mode.
 unset_case_analysis [get_ports scan_en]
 
-# Shift runs at 10 ns, and the flow times the scan enable at the functional period, so the
-# enable's whole cycle is left for its buffer tree here.
+# Shift runs at 10 ns, and the flow times the scan enable at the functional period, so its
+# tree across the strip is bounded by half the shift period here instead.
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+set_max_delay 5000 -from [get_ports scan_en]

@@ -89,3 +89,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # pwr_off_req goes straight from its pin into a clk synchronizer, so its bound is its 5 ns budget plus one clk period.
 set_max_delay 6111 -ignore_clock_latency -from [get_ports pwr_off_req]
+
+# Scan outputs outside shift
+# The scan outputs carry the chains only in shift mode, where they are timed at 10 ns. Here
+# scan_en is held at 0, so no flop shifts and nothing outside reads them, and the paths from the
+# clamps of the east slices to the west edge would otherwise be timed at 1.111 ns.
+set_false_path -to [get_ports {scan_out[*]}]
