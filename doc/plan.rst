@@ -673,21 +673,20 @@ Term                                   Value
 one bank, ``fakeram_256x64``           16.72 x 42 µm = 702.24 µm²
 one bank with its inner halos          18.72 x 46 µm = 861.12 µm²
 four banks with halos, ``A_macro``     3,444 µm²
-first scan netlist, ``A_scan``         5,257 µm² (64 slots)
-standard cells, ``A_std``              1.2 x ``A_scan`` = 6,308 µm²
-core, ``A_core``                       ``A_std / 0.56 + A_macro`` = 14,709 µm²
-core as built                          121.068 x 121.5 µm
-die as built                           123.228 x 123.66 µm (1.08 µm margin)
+standard cells after the tree, trial   6,659 µm² (48 slots, second replay read port)
+allowance for routing repair           about 1.5%, so ``A_std`` = 6,760 µm²
+core, ``A_core``                       ``A_std / 0.56 + A_macro`` = 15,515 µm²
+core as built                          124.308 x 124.74 µm
+die as built                           126.468 x 126.9 µm (1.08 µm margin)
 ====================================== ===================================================
 
-``A_scan`` is the standard-cell area of the first scan-inserted netlist, and the factor 1.2 is
-the allowance for growth, taps, the clock tree and repair buffers. Synthesis at 48 slots gives
-1.6% less cell area than at 64 (run record *Slice, slot count*), so the outline was kept. The hold buffers at the SRAM inputs take about 2% of
-``A_std`` (see Hold at the SRAM inputs).
-
-At the first placement at 48 slots the utilization was 51.3%, and cells and macros covered
-58.4% of the core (run record *Slice, slot count*). The 56% target applies to the final
-database, after the clock tree and repair have used the growth margin.
+The first outline (123.228 x 123.66 µm) was sized from the first scan netlist (5,257 µm² at 64
+slots) with 20% for growth. The slice then grew by the second replay read port (+2.9 points at
+placement), and the first clock tree used BUFx24 throughout and 4,267 hold buffers, which gave
+63.2% after the tree (run record *Slice, clock tree and hold*). With BUFx4 to BUFx12 clock
+buffers and a 5 ps hold margin a trial on the same placement reached 6,659 µm² (59.1%), and the
+outline is now sized from that figure. The 56% target applies to the final database. Both
+figures are printed by the floorplan check.
 
 Top strip and channels
 ----------------------

@@ -64,3 +64,57 @@ of each run is in ``runs/records``, under the title given here.
      - not run
      - not run
      - 5,244 cells
+   * - Slice, clock tree and hold: first tree (fbf0223 before its last hook changes)
+     - slice, clock tree, repair stopped
+     - 41,164 placed
+     - 0
+     - 0
+     - -55.3 after 8,402 hold buffers (RSZ-0060)
+     - not run
+     - not run
+     - not recorded
+   * - Slice, clock tree and hold (fbf0223), placement
+     - slice, placed and repaired
+     - 41,164
+     - +11.3
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 6,127 with taps (54.4%)
+   * - Slice, clock tree and hold (fbf0223), after the tree
+     - slice, clock tree and repair
+     - 47,101
+     - 0
+     - 0
+     - +7.9 (margin 8)
+     - 0 at global route
+     - not run
+     - 7,123 with taps (63.2%)
+   * - Slice, clock tree and hold: trial with BUFx4 to BUFx12 clock buffers and a 5 ps margin
+     - slice, clock tree and repair
+     - 45,288
+     - 0
+     - 0
+     - +4.9 (margin 5)
+     - not run
+     - not run
+     - 6,659 with taps (59.1%)
+   * - Top, clock tree with the slices' insertion delay
+     - top, clock tree, stopped
+     - not counted
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not recorded
+   * - Top, clock tree (dd29796), after the tree
+     - top, clock tree and repair
+     - not counted
+     - +0.5
+     - 0
+     - +1.2 (margin 5, 1,647 hold buffers)
+     - not read
+     - not run
+     - not recorded

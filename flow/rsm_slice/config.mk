@@ -39,10 +39,10 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export SCAN_ENABLE_PORT = scan_en
 
 # Floorplan
-# The first scan netlist has 5,257 um2 of standard cells. With 20% growth at 56% that needs
-# 11,265 um2, and the four banks with their halos inside the core take 3,444 um2 more.
-export DIE_AREA = 0 0 123.228 123.66
-export CORE_AREA = 1.08 1.08 122.148 122.58
+# After the tree and repair the slice has about 6,760 um2 of standard cells. At 56% that needs
+# 12,070 um2, and the four banks with their halos inside the core take 3,444 um2 more.
+export DIE_AREA = 0 0 126.468 126.9
+export CORE_AREA = 1.08 1.08 125.388 125.82
 export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2

@@ -7,13 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The block pins are the M8 straps, where the top's M9 lands.
+# The block pins are the M8 straps, where the top's M9 lands. M5 is 0.216 um wide and M7 is at a
+# 2.7 um pitch, because the first grid dropped 0.76% against the slice's 0.48% (PSM estimate).
 define_pdn_grid -name slice -voltage_domains CORE -pins M8
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid slice -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.0
 add_pdn_stripe -grid slice -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}

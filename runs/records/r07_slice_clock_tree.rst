@@ -37,3 +37,44 @@ The fixes, all in the hooks of the clock tree stage:
   was tried first and changed nothing: the same 27 delay buffers were inserted.
 - The hold margin after the tree is 8 ps instead of 20, and the ``HB*xp67`` delay cells are freed
   for repair.
+
+With these changes (commit fbf0223) the tree and repair completed:
+
+.. code-block:: text
+
+   Mean register clock arrival at the fast corner: gated 175.0 ps, ungated 182.5 ps, 4 delay buffers on the root chain
+     chain  3:  1826 flops in 3 arrival bins from 151.4 to 192.0 ps
+   [INFO RSZ-0046] Found 4462 endpoints with hold violations.
+       final |       1 |    4267 |            0 |    +4.6% |   8.008 |   0.000 | u_spill.spill_data[80]$_SDFFE_PN0P_/D
+   worst slack min 7.93
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed
+     - After the tree and repair
+   * - Standard cells (taps apart)
+     - 41,164
+     - 47,101
+   * - Buffers, area
+     - 6,695, 462 um2
+     - 12,632, 1,458 um2
+   * - Utilization (core less macros and halos)
+     - 54.4%
+     - 63.2%
+   * - Setup WNS at SS
+     - +11.3 ps
+     - 0 ps
+   * - Hold WNS at FF
+     - not judged
+     - +7.9 ps
+
+The utilization misses the specification's 56%. Two causes showed in the cell counts: the tree
+builder, left to choose, used BUFx24 for all 1,148 clock buffers (0.44 um2 each, 500 um2 in all),
+and repair put an ``HB4xp67`` on 4,266 endpoints. A trial on the same placement with BUFx4 to
+BUFx12 clock buffers, a 5 ps margin and 5 ps arrival bins reached 59.1% with 2,182 hold buffers.
+Those settings are now the slice's. The rest of the gap comes from the second replay read port
+(+2.9 points at placement), so the next slice run also takes a 2.6% larger outline
+(126.468 x 126.9 um). Global routing of this run had no overflow (M2 56%, M3 57% of the
+derated tracks).

@@ -14,40 +14,46 @@ port-buffer band, and the always-on strip with its eight register files to the n
 
 ## Targets and results
 
-The design is **not signed off**. It has been synthesized and placed at both levels, and clock
-trees, routing, GDS and the full sign-off run are still to come. Figures come from commit f175253
-unless the row says otherwise, and each names the run that made it (records in `runs/records`).
+The design is **not signed off**. The RTL is frozen at commit ca567fb: a later RTL change needs
+a reason from a report, a review or a failing test. Each figure names the run that made it and
+the commit of that run's settings (records in `runs/records`, table in `runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +15.8 ps, top +2.7 ps (placed and repaired, placement parasitics) | Slice, slot count, and Top, placement with the real slice views |
-| Hold at FF | >= 0 | not run (no clock tree yet) | |
-| Slice utilization | 56% | 51.3% at placement (the outline carries 20% growth for the tree and repair) | Slice, slot count |
+| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | met after the tree at both levels (placement parasitics): slice WNS 0, top +0.5 ps | Slice, clock tree and hold (fbf0223); Top, clock tree (dd29796) |
+| Hold at FF | >= 0 | slice +7.9 ps, top +1.2 ps after the tree (placement parasitics) | as above |
+| Slice utilization | 56% | **63.2%** after the tree (54.4% placed): 1,148 BUFx24 clock buffers and 4,267 hold buffers | Slice, clock tree and hold (fbf0223) |
 | Top channels | 10 um at most | 5.18 um between slices, 5.13 um to the strip | Top, placement with the real slice views |
-| SLVT share | 35% at most at each level | slice 7.9%, top 4.8% (placed) | Top, placement with the real slice views |
-| Static IR drop at peak | 0.48% slice, 1.92% top | not run | |
+| SLVT share | 35% at most at each level | slice 11.3% placed | Slice, clock tree and hold (fbf0223) |
+| Static IR drop at peak | 0.48% slice, 1.92% top | estimates on placed databases: slice 0.76%, top VDD_RT 1.57%, VDD_AON **3.41%**, VSS **3.47%** | bump map (7c07a78) |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
-| Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` |
-| Clamp on every VDD_RT net into VDD_AON | netlist check | not written yet | |
-| Four-state power-cycle simulation | no unknown always-on output | not written yet (the two-state bench run `power` passes) | |
-| Cells (standard cells as placed, taps apart) | slice about 24,000, top about 15,000 | slice 38,482, top 37,457 | Top, placement with the real slice views |
+| Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` (ca567fb) |
+| Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the synthesized top: 291 output bits a slice into clamps, 148 traversal bits a slice through port buffers only | `make clamp-check` (dd29796) |
+| Four-state power-cycle simulation | no unknown always-on output | passes (POWER-CYCLE PASS) | `make power-cycle` (cad0be6) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage (5aac520) |
+| Cells (standard cells as placed, taps apart) | slice about 24,000, top about 15,000 | slice 41,164 placed, 47,101 after the tree | Slice, clock tree and hold (fbf0223) |
 
 ## What is closed and what is open
 
 Closed: the specification (*Vinca-RSM Specification* and *Vinca-RSM Interface*, in `doc/`), the
-review table (*Vinca-RSM Design Review*), the Murphi models of the spill protocol and the slice pipeline
-(`make model`), the RTL of both levels at full size, the top-level testbench with its reference
-model (all twelve runs pass), mutants at both levels, constraints for every mode, and both flows
-through global placement and repair with placed timing met at SS.
+review table (*Vinca-RSM Design Review*), the Murphi models of the spill protocol and the slice
+pipeline (`make model`), the RTL of both levels at full size (frozen), the top-level testbench
+with its reference model (all twelve runs pass, 100% line and branch coverage), mutants at both
+levels, constraints for every mode, clock-domain crossings and structure of the placed top,
+scan chains at both levels, the clamp netlist check and the four-state power-cycle simulation.
 
 Open, each listed in `signoff/pending` where a sign-off check measures it:
 
-* Clock trees, routing, GDS, hand-off views, IR drop, scan chains and the project's own checks
-  (clamp netlist check, four-state power-cycle simulation, scan shift, flat timing).
-* The design is larger than planned: about 38,500 cells per slice and 37,500 in the top as
-  placed, against the plan's 24,000 and 15,000. The specification gives the corrected sizes.
-* 454 slew violations at the placed top, on `scan_en` and on clamp inputs far from their slice
-  pins (record "Top, placement with the real slice views").
+* The first full sign-off run of both levels, and the routed databases and GDS that it needs.
+  The slice was routed at the settings of commit fbf0223; the top from commit dd29796.
+* Slice utilization: 63.2% against 56%. The next slice run carries a 2.6% larger outline,
+  BUFx4 to BUFx12 clock buffers and fewer hold buffers (59.1% after the tree in a trial at the
+  old outline).
+* IR drop of the strip: VDD_AON and VSS estimated at 3.4% against the top's 1.92%, because one
+  bump row fits the 49.68 um strip and M6 is kept free for the crossing. The slice grid needs a
+  wider M5 and a denser M7 (0.40% in a trial).
+* The design is larger than planned: about 41,000 cells per slice and 37,500 in the top as
+  placed, against the plan's 24,000 and 15,000.
 
 ## Tools
 
@@ -60,9 +66,13 @@ OpenROAD-flow-scripts installs it.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench and mutants at both levels through signoff, the slice flow through placement, early sign-off of both levels, and the floorplan and SLVT checks of the placed slice |
+| `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels through signoff, the slice flow through placement, early sign-off of both levels, and the floorplan, SLVT and scan chain checks of the placed slice |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks, with a summary that fails on any miss |
+| `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the UPF |
+| `make power-cycle`, `make clamp-check` | the four-state power-cycle simulation and the clamp netlist check |
+| `make bumps` | the bump map and the IR sources of both levels, from the slice's LEF |
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
-| `make slice-place`, `make top-repair` | each level's flow through placement and repair |
+| `make slice-final`, `make top-final` | each level's flow to GDS |
 | `make images` | pictures of the placed levels |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh
