@@ -77,6 +77,7 @@ endef
 signoff:
 	rm -rf $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=final
+	$(MAKE) --no-print-directory bumps
 	$(call final_check,rsm_slice.signoff,$(SIGNOFF) run signoff/rsm_slice.toml -j $(JOBS))
 	$(MAKE) --no-print-directory top-final SLICE_ABSTRACT_STAGE=final
 	$(call final_check,rsm_top.signoff,$(SIGNOFF) run signoff/rsm_top.toml -j $(JOBS))
@@ -125,6 +126,7 @@ views:
 	@echo "Hand-off views in $(VIEWS)"
 
 # Bump map and the IR sources of both levels, written from the slice's LEF
+# make signoff writes them again from the slice it has built, so commit them after it.
 bumps:
 	@mkdir -p $(BUILD_DIR)/bumps
 	tclsh scripts/bump_map.tcl $(SLICE_RESULTS)/rsm_slice.lef 5 8 49.68 signoff/rsm_top.bumps.toml \
