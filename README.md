@@ -7,10 +7,11 @@ from the traversal pipeline. Four stack slices (`rsm_slice`, 48 ray slots each, 
 spills and refills stacks over a 256-bit AXI4 master through eight 64x64 two-port register
 files, and holds the APB registers, the power sequencer and the isolation clamps.
 
-![rsm_top as placed](runs/pictures/rsm_top_placed.png)
+![rsm_top after the clock tree](runs/pictures/rsm_top_cts.png)
 
-The picture shows the top as placed: the four slices along the south edge above the VDD_RT
-port-buffer band, and the always-on strip with its eight register files to the north.
+The picture shows the top after its clock tree (run at commit dd29796): the four slices along the
+south edge above the VDD_RT port-buffer band, and the always-on strip with its eight register
+files to the north.
 
 ## Targets and results
 
