@@ -9,7 +9,7 @@ JOBS ?= 8
 export BUILD_DIR
 
 .PHONY: help test ci model lint bench mutants flow-checks early floorplan-check images signoff views clean \
-  final-checks power-cycle clamp-check bumps
+  final-checks power-cycle clamp-check bumps scan-shift flat-timing
 
 help:
 	@echo "make test        CI: lock, design, bench, mutants, slice flow to placement, early sign-off, floorplan check"
@@ -63,7 +63,7 @@ TOP_SCAN_CHAINS = clk 16 2 pclk 18 1
 FINAL_CHECKS = $(BUILD_DIR)/final_checks
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 FINAL_CHECK_NAMES = rsm_slice.signoff rsm_top.signoff slice_floorplan slice_slvt top_slvt top_channels \
-  slice_scan top_scan slice_cells top_cells clamps power_cycle
+  slice_scan top_scan slice_cells top_cells clamps power_cycle slice_scan_shift top_scan_shift flat_timing
 
 # Run one check and keep its output and exit status
 # $(1) name, $(2) command
@@ -99,6 +99,21 @@ final-checks:
 	$(call final_check,clamps,scripts/check_clamps.tcl $(TOP_RESULTS)/6_final.v \
 	  --slice-lib $(abspath $(TOP_SLICE_VIEWS))/rsm_slice_slow.lib)
 	$(call final_check,power_cycle,scripts/power_cycle.sh --out $(BUILD_DIR)/power_cycle)
+	$(call final_check,slice_scan_shift,scripts/scan_shift.sh --level rsm_slice \
+	  --slice-netlist $(SLICE_RESULTS)/6_final.v --out $(BUILD_DIR)/scan_shift/rsm_slice)
+	$(call final_check,top_scan_shift,scripts/scan_shift.sh --level rsm_top --slice-netlist $(SLICE_RESULTS)/6_final.v \
+	  --top-netlist $(TOP_RESULTS)/6_final.v --out $(BUILD_DIR)/scan_shift/rsm_top)
+	$(call final_check,flat_timing,scripts/flat_timing.sh --from signoff --out $(BUILD_DIR)/flat_timing)
+
+# Scan shift simulation through every chain of both final netlists
+scan-shift:
+	scripts/scan_shift.sh --level rsm_slice --slice-netlist $(SLICE_RESULTS)/6_final.v --out $(BUILD_DIR)/scan_shift/rsm_slice
+	scripts/scan_shift.sh --level rsm_top --slice-netlist $(SLICE_RESULTS)/6_final.v \
+	  --top-netlist $(TOP_RESULTS)/6_final.v --out $(BUILD_DIR)/scan_shift/rsm_top
+
+# Flat timing across the hierarchy, from sign-off's netlists and parasitics
+flat-timing:
+	scripts/flat_timing.sh --from signoff --out $(BUILD_DIR)/flat_timing
 
 # Four-state power-cycle simulation of the top in Icarus
 power-cycle:
