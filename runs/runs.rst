@@ -118,3 +118,12 @@ of each run is in ``runs/records``, under the title given here.
      - not read
      - not run
      - not recorded
+   * - Slice, routing and GDS (fbf0223)
+     - slice, routed, GDS
+     - 47,342
+     - -11.9 (extracted, flow report)
+     - -32.3
+     - -2.9
+     - 0
+     - 0 (router)
+     - 7,148 with taps (63.4%)
