@@ -80,6 +80,7 @@ proc scan_output_net { block inst } {
 }
 
 # Stitch the chains
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 # SCAN_CHAINS lists a clock port, the index of its first chain's scan_in and scan_out port, and its chain count.
 set report {}
 foreach {clock first count} $::env(SCAN_CHAINS) {
@@ -123,13 +124,29 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
     set ordered [scan_order $band $pin_x $pin_y]
 
-    # Feed the first flop from the scan input
+    # Feed the first flop from the scan input through a port buffer
+    # The RTL leaves the scan inputs open and ties the scan outputs, so the flow's port buffering
+    # gives them no buffer, and each port gets one here.
     set in_net [$scan_in getNet]
     if { $in_net == "NULL" } {
       set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
       $scan_in connect $in_net
     }
-    scan_connect [[lindex $ordered 0] findITerm SI] $in_net
+    set buffered_in ""
+    foreach iterm [$in_net getITerms] {
+      if { ![$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+        set buffered_in [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if { $buffered_in == "" } {
+      set in_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
+      $in_buffer setLocation $pin_x $pin_y
+      $in_buffer setPlacementStatus PLACED
+      set buffered_in [odb::dbNet_create $block "scan_in_buffered_$index"]
+      [$in_buffer findITerm A] connect $in_net
+      [$in_buffer findITerm Y] connect $buffered_in
+    }
+    scan_connect [[lindex $ordered 0] findITerm SI] $buffered_in
 
     # Link each flop's output to the next flop's scan input
     for { set position 1 } { $position < [llength $ordered] } { incr position } {
@@ -139,9 +156,32 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
 
     # Drive the scan output from the last flop
     # The RTL ties the scan outputs low, so the tie cell goes once its net has no load left.
+    # A port buffer from the flow is kept and fed from the last flop; otherwise one is added.
     set old_net [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect [scan_output_net $block [lindex $ordered end]]
+    set out_driver ""
+    if { $old_net != "NULL" } {
+      foreach iterm [$old_net getITerms] {
+        if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+          set out_driver [$iterm getInst]
+        }
+      }
+    }
+    if { $out_driver != "" } {
+      set buffer_input [$out_driver findITerm A]
+      set old_net [$buffer_input getNet]
+      $buffer_input disconnect
+      $buffer_input connect [scan_output_net $block [lindex $ordered end]]
+    } else {
+      $scan_out disconnect
+      set out_box [$scan_out getBBox]
+      set out_buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+      $out_buffer setLocation [expr { ([$out_box xMin] + [$out_box xMax]) / 2 }] [expr { ([$out_box yMin] + [$out_box yMax]) / 2 }]
+      $out_buffer setPlacementStatus PLACED
+      set out_net [odb::dbNet_create $block "scan_out_buffered_$index"]
+      [$out_buffer findITerm A] connect [scan_output_net $block [lindex $ordered end]]
+      [$out_buffer findITerm Y] connect $out_net
+      $scan_out connect $out_net
+    }
     if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 } {
       set loads 0
       set ties {}
