@@ -63,6 +63,12 @@ export POST_RESIZE_TCL = $(SLICE_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 
+# No pin swaps in timing repair
+# The one pin swap of the routed run's clock tree stage changed the next state of
+# u_replay.second[75]: sign-off's equivalence check passed on the placed slice and failed from
+# the clock tree on, and the workload run on the final netlist returned a wrong entry bit.
+export SKIP_PIN_SWAP = 1
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
