@@ -19,20 +19,28 @@ The design is **not signed off**. The RTL is frozen at commit ca567fb: a later R
 a reason from a report, a review or a failing test. Each figure names the run that made it and
 the commit of that run's settings (records in `runs/records`, table in `runs/runs.rst`).
 
+The slice was routed and taken to GDS at the settings of commit fbf0223 and went through the
+whole sign-off command: **SIGNOFF FAIL**, 21 checks passed (DRC, LVS, routing, crossings,
+coverage and mutants among them), with timing, slew, power and IR failed and equivalence, RTL
+match and gate-level simulation open (record *Slice, first full sign-off run*). The top was
+placed and given its clock tree at commit dd29796; its global route had not converged when this
+README was written, so it has no routed database, GDS or sign-off run yet.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | met after the tree at both levels (placement parasitics): slice WNS 0, top +0.5 ps | Slice, clock tree and hold (fbf0223); Top, clock tree (dd29796) |
-| Hold at FF | >= 0 | slice +7.9 ps, top +1.2 ps after the tree (placement parasitics) | as above |
-| Slice utilization | 56% | **63.2%** after the tree (54.4% placed): 1,148 BUFx24 clock buffers and 4,267 hold buffers | Slice, clock tree and hold (fbf0223) |
+| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice **-11.9 ps** routed (27 endpoints, sign-off); top +0.5 ps after the tree (placement parasitics) | Slice, first full sign-off run (fbf0223); Top, clock tree (dd29796) |
+| Hold at FF | >= 0 | slice **-1.5 ps** routed (2 endpoints, sign-off); top +1.2 ps after the tree | as above |
+| Slice utilization | 56% | **63.4%** routed (54.4% placed): 1,148 BUFx24 clock buffers and 4,267 hold buffers | Slice, routing and GDS (fbf0223) |
 | Top channels | 10 um at most | 5.18 um between slices, 5.13 um to the strip | Top, placement with the real slice views |
-| SLVT share | 35% at most at each level | slice 11.3% placed | Slice, clock tree and hold (fbf0223) |
-| Static IR drop at peak | 0.48% slice, 1.92% top | estimates on placed databases: slice 0.76%, top VDD_RT 1.57%, VDD_AON **3.41%**, VSS **3.47%** | bump map (7c07a78) |
+| SLVT share | 35% at most at each level | slice 10.3% routed | Slice, routing and GDS (fbf0223) |
+| Static IR drop at peak | 0.48% slice, 1.92% top | not measured by sign-off (the workload run fails on the slice's final netlist); PSM estimates on placed databases: slice 0.76%, top VDD_RT 1.57%, VDD_AON **3.41%**, VSS **3.47%** | bump map (7c07a78) |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
 | Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` (ca567fb) |
 | Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the synthesized top: 291 output bits a slice into clamps, 148 traversal bits a slice through port buffers only | `make clamp-check` (dd29796) |
 | Four-state power-cycle simulation | no unknown always-on output | passes (POWER-CYCLE PASS) | `make power-cycle` (cad0be6) |
+| Scan shift through every chain | a pattern through each chain | slice final netlist: 4 chains of 1,826 flops pass; the top is not routed | `scripts/scan_shift.sh` on the routed slice (fbf0223) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage (5aac520) |
-| Cells (standard cells as placed, taps apart) | slice about 24,000, top about 15,000 | slice 41,164 placed, 47,101 after the tree | Slice, clock tree and hold (fbf0223) |
+| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 41,164 placed, 47,342 routed | Slice, routing and GDS (fbf0223) |
 
 ## What is closed and what is open
 
@@ -45,15 +53,21 @@ scan chains at both levels, the clamp netlist check and the four-state power-cyc
 
 Open, each listed in `signoff/pending` where a sign-off check measures it:
 
-* The first full sign-off run of both levels, and the routed databases and GDS that it needs.
-  The slice was routed at the settings of commit fbf0223; the top from commit dd29796.
-* Slice utilization: 63.2% against 56%. The next slice run carries a 2.6% larger outline,
+* The top's routing, GDS and sign-off run, and the flat timing across both levels.
+* The slice's routed netlist differs from its synthesized netlist in one register of the replay
+  queue, after the clock tree stage's only pin swap, and the workload run on it returns a wrong
+  entry bit, so power and IR were not measured. Pin swaps are now off at the slice.
+* Gate-level simulation from random starts stops on RTL assertions at the first clock edge,
+  before the reset synchronizers have been cleared.
+* The slice's setup (-11.9 ps) and hold (-1.5 ps) after routing need an ECO stage on the routed
+  database, not yet written.
+* Slice utilization: 63.4% against 56%. The next slice run carries a 2.6% larger outline,
   BUFx4 to BUFx12 clock buffers and fewer hold buffers (59.1% after the tree in a trial at the
-  old outline).
+  old outline), and a buffer at every scan port.
 * IR drop of the strip: VDD_AON and VSS estimated at 3.4% against the top's 1.92%, because one
-  bump row fits the 49.68 um strip and M6 is kept free for the crossing. The slice grid needs a
-  wider M5 and a denser M7 (0.40% in a trial).
-* The design is larger than planned: about 41,000 cells per slice and 37,500 in the top as
+  bump row fits the 49.68 um strip and M6 is kept free for the crossing. The slice grid now has
+  a wider M5 and a denser M7 (0.40% in a trial).
+* The design is larger than planned: about 47,000 cells per slice and 37,500 in the top as
   placed, against the plan's 24,000 and 15,000.
 
 ## Tools
