@@ -127,3 +127,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 0 (router)
      - 7,148 with taps (63.4%)
+   * - Top, placement, clock tree and a global route that did not converge (dd29796)
+     - top, global route stopped
+     - not counted
+     - +0.5 (after the tree)
+     - 0
+     - +1.2
+     - not converged
+     - not run
+     - not recorded
