@@ -28,6 +28,8 @@ rule from a clock net, ran 30 more, removed it from another, and was still itera
 2 h 25 min, when the run was stopped. No congestion report was written. The strip holds the
 clamps and input registers of 1,160 slice outputs, the 256-bit merged buses, the AXI logic and
 eight register files in 49.68 um, and its M5 to M8 power stacks take about a quarter of each
-layer's tracks (``GRT-0053``: M2 to M5 derated by 25 to 28%, M6 and M7 by 32%). A short global
-route with ``-allow_congestion`` on the same database is the next step to map the overflow
-before the strip or its grid is changed.
+layer's tracks (``GRT-0053``: M2 to M5 derated by 25 to 28%, M6 and M7 by 32%). A second global
+route on the same database, with ``-allow_congestion`` and 5 extra iterations a round, kept
+removing the rule from clock nets (12 of them) and had not finished after 15 minutes either,
+so no overflow map exists yet. Mapping the overflow, with the congestion report of a bounded
+run, is the next step before the strip or its grid is changed.
