@@ -31,8 +31,8 @@ README was written, so it has no routed database, GDS or sign-off run yet.
 | Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice **-11.9 ps** routed (27 endpoints, sign-off); top +0.5 ps after the tree (placement parasitics) | Slice, first full sign-off run (fbf0223); Top, clock tree (dd29796) |
 | Hold at FF | >= 0 | slice **-1.5 ps** routed (2 endpoints, sign-off); top +1.2 ps after the tree | as above |
 | Slice utilization | 56% | **63.4%** routed (54.4% placed): 1,148 BUFx24 clock buffers and 4,267 hold buffers | Slice, routing and GDS (fbf0223) |
-| Top channels | 10 um at most | 5.18 um between slices, 5.13 um to the strip | Top, placement with the real slice views |
-| SLVT share | 35% at most at each level | slice 10.3% routed | Slice, routing and GDS (fbf0223) |
+| Top channels | 10 um at most | 5.08 um between slices, 5.13 um to the strip | `scripts/check_channels.tcl` on the top after its tree (dd29796) |
+| SLVT share | 35% at most at each level | slice 10.3% routed, top 5.2% after its tree | Slice, routing and GDS (fbf0223); top (dd29796) |
 | Static IR drop at peak | 0.48% slice, 1.92% top | not measured by sign-off (the workload run fails on the slice's final netlist); PSM estimates on placed databases: slice 0.76%, top VDD_RT 1.57%, VDD_AON **3.41%**, VSS **3.47%** | bump map (7c07a78) |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
 | Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` (ca567fb) |
@@ -40,7 +40,7 @@ README was written, so it has no routed database, GDS or sign-off run yet.
 | Four-state power-cycle simulation | no unknown always-on output | passes (POWER-CYCLE PASS) | `make power-cycle` (cad0be6) |
 | Scan shift through every chain | a pattern through each chain | slice final netlist: 4 chains of 1,826 flops pass; the top is not routed | `scripts/scan_shift.sh` on the routed slice (fbf0223) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage (5aac520) |
-| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 41,164 placed, 47,342 routed | Slice, routing and GDS (fbf0223) |
+| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 41,164 placed, 47,342 routed; top 42,312 after its tree | Slice, routing and GDS (fbf0223); top (dd29796) |
 
 ## What is closed and what is open
 
@@ -67,8 +67,8 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
 * IR drop of the strip: VDD_AON and VSS estimated at 3.4% against the top's 1.92%, because one
   bump row fits the 49.68 um strip and M6 is kept free for the crossing. The slice grid now has
   a wider M5 and a denser M7 (0.40% in a trial).
-* The design is larger than planned: about 47,000 cells per slice and 37,500 in the top as
-  placed, against the plan's 24,000 and 15,000.
+* The design is larger than planned: about 47,000 cells per slice routed and 42,000 in the top
+  after its tree, against the plan's 24,000 and 15,000.
 
 ## Tools
 
