@@ -428,7 +428,9 @@ Resets
 asynchronously and released through a two-flop reset synchronizer (``rsm_reset_sync``) in its
 own domain. Functional flops use a synchronous reset on the synchronized signal, because no
 ASAP7 scan flop has an asynchronous reset. A slice has its own reset, which the sequencer drives
-synchronously to ``clk``.
+synchronously to ``clk``. The slice reset is also asserted whenever the synchronized ``rst_n`` is,
+so a slice is held in reset from the first clock edge after power-up, before the sequencer's own
+register has been reset.
 
 No port accepts a transfer while the logic behind it is in reset. ``req_ready``, ``rsp_valid``
 and the AXI valid and ready outputs are 0, and ``apb_pready`` stays 0 until the ``presetn``

@@ -113,8 +113,10 @@ module rsm_power_sequencer (
   end
 
   // Force isolation and slice reset off in scan
+  // The slice reset also follows the synchronized rst_n at once, so that the slices are held in
+  // reset from the first clock edge after power-up, before the sequencer's own register is reset.
   assign iso_en = iso_q && !scan_mode;
-  assign slice_reset_n = slice_reset_n_q || scan_mode;
+  assign slice_reset_n = (slice_reset_n_q && reset_n) || scan_mode;
   assign slice_clock_enable = clock_enable_q;
   assign link_reset_n = reset_n && slice_reset_n_q;
   assign slices_live = !iso_q;

@@ -36,4 +36,11 @@ first clock edge from random starts, before rst_n has cleared the reset synchron
 bench fails the same way with random initial values. The RTL check's 1,470 differing registers
 are not yet separated from the same causes.
 
+The assertion failures were traced in the RTL bench run with random initial values: the bench
+held rst_n and presetn at 0 from time zero, so the reset synchronizers, which clear on the
+falling edge, kept their random values until the first clock edge, and the slice reset, a
+register of the sequencer, did too. The bench now starts both resets at 1 and drops them at
+time zero, and the slice reset follows the synchronized rst_n at once. All twelve runs then pass
+at RTL from seeds 2 and 3 and from all ones; the gate-level runs have not been repeated.
+
 The figures of this run are in ``runs/signoff.csv`` (written with ``--record``).

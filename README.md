@@ -16,7 +16,8 @@ files to the north.
 ## Targets and results
 
 The design is **not signed off**. The RTL is frozen at commit ca567fb: a later RTL change needs
-a reason from a report, a review or a failing test. Each figure names the run that made it and
+a reason from a report, a review or a failing test. One change since, for the gate-level
+simulation from random starts, makes the slice reset follow the synchronized rst_n at once. Each figure names the run that made it and
 the commit of that run's settings (records in `runs/records`, table in `runs/runs.rst`).
 
 The slice was routed and taken to GDS at the settings of commit fbf0223 and went through the
