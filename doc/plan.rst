@@ -741,9 +741,20 @@ macros upright                          38 µm     208      593     601        1
 macros upright (as placed)              49.68 µm  451      776     920        65%
 ======================================= ========= ======== ======= ========== ======
 
-The strip is 49.68 µm high, 184 rows of 0.27 µm. The macros are centred in it with their lower
-edge at y = 131.76 µm, which leaves 11.07 µm below them for the clamps, the input entries and
-the slice clock gates and 10.61 µm above them for the AXI logic, each including a 2 µm halo.
+The first global route of the placed top (run record *Top, overflow map of the 49.68 µm strip*)
+showed that the count above is far too low. The spill inputs of the two far slices, the refill
+return bus, the write-combining queue's read data and the AXI write path all pass the east half
+of the macro span, and about 1,880 nets cross a line at x = 310 µm, against the 598 planned. In
+the global router's terms a column of gcells over a macro has about 1,470 tracks across the
+strip and the channel below it (24 in a free gcell of 0.57 µm, 6 over a macro, where only M6 is
+open), so it overflowed by about 430 wires. Each micrometre of strip adds about 42 tracks, and
+15 µm more give about 2,100, 12% above the demand.
+
+The strip is 64.8 µm high, 240 rows of 0.27 µm. The macros are centred in it, which leaves about
+18 µm below them for the clamps, the input entries and the slice clock gates and about 18 µm
+above them for the AXI logic, each including a 2 µm halo. The outline is then about 524 x 203 µm,
+2.6:1 rather than the 3:1 of the specification, because the strip is sized by the wires that
+run along it.
 
 The channels are 5.184 µm between slices and 5.13 µm between the slice row and the strip,
 against a limit of 10 µm. The slice pitch is rounded up to the 0.432 µm grid so that the
@@ -754,24 +765,24 @@ runs along a channel except power.
 Outline
 -------
 
-The top's outline follows from the slice's LEF by a fixed rule. The top as placed so far (run
-record *Top, AXI inputs and the read-after-write compare*) used a scratch slice of
-104.976 x 110.16 µm. The width is rounded up to the 0.432 µm grid. The same rule applied to
-the slice as built gives the last column, which has not yet been placed.
+The top's outline follows from the slice's LEF by a fixed rule. The width is rounded up to the
+0.432 µm grid. The first column is the scratch slice of the early top placement (run record
+*Top, AXI inputs and the read-after-write compare*), the second the slice of the first routed
+run with the 49.68 µm strip, and the third the slice as now built, with the strip sized above.
 
-========== ============================================= ====================== ======================
-Dimension  Rule                                          As placed              Slice as built
-========== ============================================= ====================== ======================
-width      ``2 x 1.296 + 3 x pitch + W_slice``           438.048 µm             511.056 µm
-height     ``1.08 + 2.16 + 2.16 + H_slice + channel +    171.45 µm              184.95 µm
-           49.68 + 1.08``
-aspect                                                   2.55:1                 2.76:1
-========== ============================================= ====================== ======================
+========== ============================================= =========== =========== ===========
+Dimension  Rule                                          Scratch     First route Now
+========== ============================================= =========== =========== ===========
+width      ``2 x 1.296 + 3 x pitch + W_slice``           438.048 µm  511.056 µm  524.448 µm
+height     ``1.08 + 2.16 + 2.16 + H_slice + channel +    171.45 µm   184.95 µm   203.31 µm
+           H_strip + 1.08``
+aspect                                                   2.55:1      2.76:1      2.58:1
+========== ============================================= =========== =========== ===========
 
-Both are short of the 3:1 in the requirements, because the slice came out nearly square. The
-slice pitch (110.16 µm as placed, 128.304 µm with the slice as built) is not a multiple of the
-100 µm bump period, so the bump pattern differs between slices. Slice IR drop is analysed at the
-worst of its four bump offsets (design review, R13).
+Each is short of the 3:1 in the requirements, because the slice came out nearly square and the
+strip is sized by its wires. The slice pitch (131.76 µm) is not a multiple of the 100 µm bump
+period, so the bump pattern differs between slices. Slice IR drop is analysed at the worst of its
+four bump offsets (design review, R13).
 
 IR drop
 -------

@@ -54,7 +54,10 @@ export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 # The outline follows from the slice's LEF, the channel between slices, the band rows and the strip height.
 export SLICE_CHANNEL = 5
 export BAND_ROWS = 8
-export STRIP_HEIGHT = 49.68
+# The strip is sized from the east-west wires that cross the macro columns. The global route of
+# the 49.68 um strip overflowed over the write-combining macros, where 1,880 nets cross against
+# about 1,470 tracks, and 64.8 um gives about 2,100.
+export STRIP_HEIGHT = 64.8
 OUTLINE := $(shell tclsh $(TOP_FLOW)/outline.tcl $(SLICE_LEF) $(SLICE_CHANNEL) $(BAND_ROWS) $(STRIP_HEIGHT))
 export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
