@@ -40,7 +40,7 @@ SLICE_PLACE_INPUTS = $(SLICE_SETTINGS) flow/rsm_slice/pins.tcl flow/rsm_slice/gl
 SLICE_CTS_INPUTS = flow/rsm_slice/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl
 SLICE_ROUTE_INPUTS = flow/rsm_slice/route.mk
-SLICE_FINAL_INPUTS = flow/rsm_slice/route.mk flow/common/layer_rc.tcl
+SLICE_FINAL_INPUTS = flow/rsm_slice/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl
 
 # Run a stage when the content of its inputs has changed
 # $(1) stage, $(2) inputs, $(3) hash of the stage before, $(4) output, $(5) ORFS targets
@@ -83,10 +83,12 @@ slice-route: slice-cts
 	$(call slice_stage,route,$(SLICE_ROUTE_INPUTS),$(SLICE_HASHES)/cts.sha256,$(SLICE_RESULTS)/5_route.odb,\
 	  do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Fill, the final database and report, and the GDS
+# Timing ECO, the final database and report, and the GDS
+# The ECO takes the place of the flow's metal fill step, which the platform leaves out.
 slice-final: slice-route
 	$(call slice_stage,final,$(SLICE_FINAL_INPUTS),$(SLICE_HASHES)/route.sha256,$(SLICE_RESULTS)/6_final.gds,\
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
+	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # Write the abstract for the top
 # The LEF and each corner's timing model come from sessions of their own. The top's flow times

@@ -45,7 +45,7 @@ TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_p
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl \
   $(addprefix flow/rsm_top/,cts_post.tcl slice_clocks.tcl reconnect.tcl supplies.tcl)
 TOP_ROUTE_INPUTS = flow/rsm_top/route.mk
-TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl $(TOP_SLICE_GDS)
+TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl $(TOP_SLICE_GDS)
 
 # Run a stage when the content of its inputs has changed
 # $(1) stage, $(2) inputs, $(3) hash of the stage before, $(4) output, $(5) ORFS targets
@@ -84,10 +84,11 @@ top-route: top-cts
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_HASHES)/cts.sha256,$(TOP_RESULTS)/5_route.odb,\
 	  do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Fill, the final database and report, and the GDS with the slices' layout merged
+# Timing ECO, the final database and report, and the GDS with the slices' layout merged
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_HASHES)/route.sha256,$(TOP_RESULTS)/6_final.gds,\
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
+	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # Check the placed top against its constraints, macros and supplies
 top-check:

@@ -17,6 +17,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # picoseconds worse.
 export HOLD_SLACK_MARGIN = 5
 
+# Timing ECO
+# Cells added by the ECO join their supplies as in the post-tree repair.
+export ECO_SUPPLY_TCL = $(TOP_FLOW)/reconnect.tcl
+
 # Final report and GDS
 # The slice's own GDS is merged, and the register files have no layout.
 export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/layer_rc.tcl
