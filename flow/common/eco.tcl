@@ -85,7 +85,9 @@ proc swap_paths {kind target floor} {
         if {[string match */CLK [get_full_name $pin]]} break
         continue
       }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
       if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
         lappend cells [$inst getName]
       }
@@ -114,15 +116,18 @@ proc swap_paths {kind target floor} {
 }
 
 # Speed up the setup paths
+# Setup is repaired to 2 ps, so that a path left at a fraction of a picosecond does not turn on
+# sign-off's own rounding.
+set setup_target 2.0
 set hold_floor [expr {min($margin, [eco_slack min])}]
-for {set round 1} {$round <= 10 && [eco_slack max] < 0} {incr round} {
-  set swaps [swap_paths max 0 $hold_floor]
+for {set round 1} {$round <= 10 && [eco_slack max] < $setup_target} {incr round} {
+  set swaps [swap_paths max $setup_target $hold_floor]
   puts "ECO setup round $round: $swaps swaps, setup WNS [format %.1f [eco_slack max]] ps"
   if {$swaps == 0} break
 }
 
 # Slow down the hold paths
-set setup_floor [expr {min(0.0, [eco_slack max])}]
+set setup_floor [expr {min($setup_target, [eco_slack max])}]
 for {set round 1} {$round <= 10 && [eco_slack min] < $margin} {incr round} {
   set swaps [swap_paths min $margin $setup_floor]
   puts "ECO hold round $round: $swaps swaps, hold WNS [format %.1f [eco_slack min]] ps"
