@@ -136,3 +136,21 @@ of each run is in ``runs/records``, under the title given here.
      - not converged
      - not run
      - not recorded
+   * - Top, overflow map of the 49.68 µm strip (dd29796 database)
+     - top, global route, 3 rounds
+     - not counted
+     - not read
+     - not read
+     - not read
+     - 10,516
+     - not run
+     - not recorded
+   * - Top, overflow map: placed top with the 64.8 µm strip (b70c407)
+     - top, global route of the placement, 3 rounds
+     - not counted
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not recorded
