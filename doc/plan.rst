@@ -897,12 +897,15 @@ Clock plan
 ----------
 
 The ``clk`` tree of the top starts at the north centre and balances the registers of the strip.
-Each slice's ``clk`` pin is a sink of that tree with the slice's own insertion delay, read from
-the slice's timing model at each corner. The tree reaches the pin that much earlier than the
-top's registers, so the registers on both sides of the boundary are clocked together (design
-review, R14). If a slice's insertion delay exceeds the top's, the top's tree is lengthened. The
-insertion delays of both levels are measured after clock tree synthesis and kept in the project's
-run records.
+The four slice clock gates are taken off that tree and fed from the port through a trunk of their
+own (one buffer at the port, one at the middle of the strip's south edge and one beside each
+gate), so that each slice's ``clk`` pin is reached ahead of the top's registers by about the
+slice's own insertion delay, and the registers on both sides of the boundary are clocked together
+(design review, R14). The tree builder is run without the slices' insertion delay, because with it
+the top's registers were delayed by thousands of buffers (run record *Top, clock tree with the
+slices' insertion delay*). The registers behind a clock gate are reached up to 160 ps after the
+free ones of the same unit, which costs about 750 hold buffers. The insertion delays of both
+levels are measured after clock tree synthesis and kept in the project's run records.
 
 The boundary is budgeted at zero skew, with 20 ps left for what the timing model does not
 capture. The hold margin of a boundary path at FF is then about 35 ps of clock to output plus
@@ -916,8 +919,20 @@ synchronizers.
 In the slice, the tree builder puts the clock gates on one tree and the ungated registers on
 another, and balances the two with a chain of delay buffers at the register tree's root. That
 chain overshoots, so buffers are taken off it after the tree is built until the mean arrival of
-the ungated registers meets that of the gated ones at the fast corner. The top keeps the chain,
-because there it balances the registers against the slices' insertion delay.
+the ungated registers meets that of the gated ones at the fast corner. The SRAM clock pins leave
+the tree before it is built and join it beside the nearest clock gate, each through a buffer of
+its own.
+
+Timing ECO
+----------
+
+After routing, each level goes through a timing ECO before its final report. Its parasitics are
+extracted and read for each corner, and the cells of the failing paths are swapped between the
+three threshold-voltage flavours, faster for setup and slower for hold, the launching register
+included. The flavours of a cell share one footprint and identical pin shapes, so no wire changes,
+which the stage checks for every swapped cell. Setup is repaired to 2 ps and hold to the 5 ps
+margin, and a swap stays only where the other check keeps its floor. A path that needs more
+than a swap is left as it is and shows in sign-off.
 
 
 Queues and credits

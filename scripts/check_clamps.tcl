@@ -63,7 +63,7 @@ set netlist $::env(CLAMP_CHECK_NETLIST)
 set slice_lib $::env(CLAMP_CHECK_SLICE_LIB)
 set root $::env(CLAMP_CHECK_ROOT)
 set clamp_pattern {^AND2x[0-9]+_ASAP7_75t_(R|L|SL)$}
-set port_buffer_pattern {^BUFx2_ASAP7_75t_(R|L|SL)$}
+set port_buffer_pattern {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$}
 
 # Read the libraries
 # Every corner holds the same cells and pins, so the typical views are enough for connectivity.

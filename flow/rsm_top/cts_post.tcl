@@ -3,6 +3,17 @@
 # Feed the slice clock gates from their own trunk
 source [file join [file dirname [info script]] slice_clocks.tcl]
 
+# Release the clamps to the legalizer
+# Repair may upsize a clamp in place, and a fixed clamp then overlaps its neighbour (DPL-0033).
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_clamp* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Clamps released to the legalizer: $released"
+
 # Hang the register files on the tree and repair timing
 source [file join [file dirname [info script]] .. common cts_post.tcl]
 

@@ -85,8 +85,9 @@ puts "Traversal ports: [llength $port_buffers], each with its own port buffer"
 
 # Keep the traversal nets as written
 # A repair buffer on them would be an always-on cell on a VDD_RT net, which needs a clamp of its own.
+# The port buffers themselves stay free to be sized, because a slice input pin carries about 20 fF
+# of the slice's own wire, which the smallest buffer drives with a 160 ps slew.
 foreach net $traversal_nets { $net setDoNotTouch 1 }
-foreach inst $port_buffers { $inst setDoNotTouch 1 }
 
 # Keep the slice outputs unbuffered up to their clamps
 # A buffer ahead of a clamp would sit in the always-on strip with a switched input.
