@@ -72,5 +72,24 @@ largest count across one line       1,877          1,409
 die                                 511 x 185 µm   524 x 203 µm
 =================================== ============== ==============
 
-Not yet judged: the global route after the clock tree, with the clock nets' non-default rules,
-and the detailed route.
+The crossing over each register file was counted from the global route's guides by the
+routing estimate (``flow/rsm_top/route_estimate.tcl``, 30 rounds) on the placed top of 222fccc:
+a net crosses when one of its M4 or M6 guides spans the macro's centre line inside the strip.
+The tracks are those of the strip's height, less the macro's 28 µm on M4.
+
+============================ ===== ===== ===== =====
+Register file                M4    of    M6    of
+============================ ===== ===== ===== =====
+refill return 0              272   766   284   1012
+refill return 1              335   766   294   1012
+refill return 2              302   766   302   1012
+refill return 3              332   766   317   1012
+write-combining 0            317   766   318   1012
+write-combining 1            371   766   351   1012
+write-combining 2            368   766   351   1012
+write-combining 3            454   766   453   1012
+============================ ===== ===== ===== =====
+
+The busiest column uses 59% of its M4 and 45% of its M6 tracks, under the two thirds that the
+plan allows. After the clock tree and its repair (same commit), the flow's own global route
+needed 5 extra rounds and ended with no overflow (22.5% of all tracks used).
