@@ -38,7 +38,10 @@ set outline [top_outline [expr {double([$slice_master getWidth]) / $dbu}] [expr 
   $::env(SLICE_CHANNEL) $::env(BAND_ROWS) $::env(STRIP_HEIGHT)]
 lassign [dict get $outline strip] strip_bottom strip_top
 set x [snap_up [expr {double([$die xMax]) / $dbu / 2 - $span / 2}] $::site_step]
-set y [snap_up [expr {($strip_bottom + $strip_top - $height) / 2}] $::row_step]
+# The pins stand 0.108 um above the lower edge at a 0.096 um pitch, and the M4 tracks at 0.012 um
+# plus multiples of 0.048 um. A lower edge on a multiple of 2.16 um (rows and M4 tracks together)
+# puts every pin on a track. Off-track pins left the detailed router without a path (DRT-0255).
+set y [expr {round(($strip_bottom + $strip_top - $height) / 2 / 2.16) * 2.16}]
 puts "Macro span [format %.3f $span] um from x [format %.3f $x], y [format %.3f $y]"
 
 # Place the refill return buffer west of the centre and the write-combining queue east of it
