@@ -18,7 +18,7 @@ help:
 	@echo "make bench       the testbench through signoff, both levels"
 	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off and the project's scripts"
 	@echo "make views       hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
-	@echo "make images      pictures of the placed slice and top in $(BUILD_DIR)/images"
+	@echo "make images      pictures of the placed and routed slice and top in $(BUILD_DIR)/images"
 
 include flow/rsm_slice.mk
 include flow/rsm_top.mk
@@ -149,6 +149,7 @@ bumps:
 
 # Pictures of the placed levels
 images: slice-image top-image
+	$(MAKE) --no-print-directory slice-image-final top-image-final
 
 # Run the function checks beside the flow, four cores each for signoff and eight for the flow
 flow-checks: slice-place early floorplan-check

@@ -116,3 +116,10 @@ slice-image:
 	@mkdir -p $(abspath $(BUILD_DIR))/images
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_image.tcl) \
 	  RUN_LOG_NAME_STEM=3_image IMAGE_ODB=$(SLICE_PLACED_ODB) IMAGE_FILE=$(abspath $(BUILD_DIR))/images/rsm_slice_placed.png
+
+# Write a picture of the routed slice
+.PHONY: slice-image-final
+slice-image-final:
+	@mkdir -p $(abspath $(BUILD_DIR))/images
+	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_image.tcl) \
+	  RUN_LOG_NAME_STEM=6_image IMAGE_ODB=$(SLICE_FINAL_ODB) IMAGE_FILE=$(abspath $(BUILD_DIR))/images/rsm_slice_routed.png

@@ -106,6 +106,13 @@ top-image:
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_image.tcl) \
 	  RUN_LOG_NAME_STEM=3_image IMAGE_ODB=$(TOP_PLACED_ODB) IMAGE_FILE=$(abspath $(BUILD_DIR))/images/rsm_top_placed.png
 
+# Write a picture of the routed top
+.PHONY: top-image-final
+top-image-final:
+	@mkdir -p $(abspath $(BUILD_DIR))/images
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_image.tcl) \
+	  RUN_LOG_NAME_STEM=6_image IMAGE_ODB=$(TOP_FINAL_ODB) IMAGE_FILE=$(abspath $(BUILD_DIR))/images/rsm_top_routed.png
+
 # Write the top's abstract and its timing model for each corner, each in a session of its own
 TOP_FINAL_SPEF = $(TOP_RESULTS)/6_final.spef
 top_view = run RUN_SCRIPT=$(abspath flow/common/$(1)) RUN_LOG_NAME_STEM=$(2) VIEW_ODB=$(TOP_RESULTS)/6_final.odb
