@@ -6,31 +6,34 @@ set block [ord::get_db_block]
 set bin_ps 5.0
 
 # Follow a net to the scan input it feeds, through buffers that drive one pin each
-proc scan_link_end { net } {
-  set buffers {}
-  for { set depth 0 } { $depth < 32 } { incr depth } {
-    set follow ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [[$iterm getMTerm] getName] == "SI" && [string match SDF* $master] } {
-        return [list $iterm $buffers]
-      }
-      if { [regexp {^(BUF|HB)} $master] } {
-        set output [[$inst findITerm Y] getNet]
-        if { $output != "NULL" && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0 } {
-          set follow $inst
-        }
+# Each buffer on the net is tried in turn, since a net can also feed single-load buffers of the
+# functional logic.
+proc scan_link_end { net {depth 0} } {
+  if { $depth >= 32 } {
+    return [list "" {}]
+  }
+  set candidates {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$iterm getMTerm] getName] == "SI" && [string match SDF* $master] } {
+      return [list $iterm {}]
+    }
+    if { [regexp {^(BUF|HB)} $master] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0 } {
+        lappend candidates $inst
       }
     }
-    if { $follow == "" } {
-      return [list "" {}]
+  }
+  foreach inst $candidates {
+    lassign [scan_link_end [[$inst findITerm Y] getNet] [expr { $depth + 1 }]] end buffers
+    if { $end != "" } {
+      return [list $end [linsert $buffers 0 $inst]]
     }
-    lappend buffers $follow
-    set net [[$follow findITerm Y] getNet]
   }
   return [list "" {}]
 }
@@ -71,8 +74,12 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     }
 
     # Find the scan output's pin on the last flop's net
-    # The walk goes back from the port through its output buffer to the net the last flop drives.
+    # The walk goes back from the port through its output buffers to the net the last flop drives.
+    # The chain is cut ahead of the first buffer that also drives other pins, because repair can
+    # hang functional loads on a buffer between the last flop and the port.
     set exit_pin [$block findBTerm "scan_out\[$index\]"]
+    set cut_pin $exit_pin
+    set shared 0
     while { 1 } {
       set out_net [$exit_pin getNet]
       set driver ""
@@ -85,6 +92,10 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
         utl::error FLW 920 "chain $index: scan_out has no driver"
       }
       set driver_inst [$driver getInst]
+      set loads [expr { [llength [$out_net getITerms]] + [llength [$out_net getBTerms]] - 1 }]
+      if { $loads > 1 } {
+        set shared 1
+      }
       if { [string match SDF* [[$driver_inst getMaster] getName]] } {
         break
       }
@@ -92,10 +103,14 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
         utl::error FLW 922 "chain $index: scan_out is driven by [$driver_inst getName]"
       }
       set exit_pin [$driver_inst findITerm A]
+      if { !$shared } {
+        set cut_pin $exit_pin
+      }
     }
     if { $driver_inst != [lindex $flops end] } {
       utl::error FLW 923 "chain $index: scan_out follows [$driver_inst getName], not the chain's last flop"
     }
+    set exit_pin $cut_pin
 
     # Bin the flops by fast-corner clock arrival, latest first
     set bins [dict create]
