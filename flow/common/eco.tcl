@@ -147,11 +147,13 @@ proc pin_shapes {master} {
   return [lsort $shapes]
 }
 set changed 0
+set swaps [open $::env(RESULTS_DIR)/6_1_eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set old $master_before([$inst getName])
   set new [$inst getMaster]
   if {$old eq $new} continue
   incr changed
+  puts $swaps [list [$inst getName] [$new getName]]
   if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] || [pin_shapes $old] ne [pin_shapes $new]} {
     utl::error FLW 960 "[$inst getName] changed from [$old getName] to [$new getName], whose footprint differs"
   }
@@ -159,7 +161,26 @@ foreach inst [$block getInsts] {
 if {[array size master_before] != [llength [$block getInsts]]} {
   utl::error FLW 961 "the ECO added or removed cells"
 }
+close $swaps
 puts "ECO: $changed cells changed flavour, wires unchanged"
-
 eco_report "after"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Make the swaps on a fresh copy of the routed database
+# Extraction dropped the router's patch wires from the database in memory.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/5_route.odb
+set routed_block [[$routed getChip] getBlock]
+set file [open $::env(RESULTS_DIR)/6_1_eco_swaps.txt]
+foreach line [split [read $file] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name master_name
+  set inst [$routed_block findInst $name]
+  set master [$routed findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 962 "ECO swap of $name to $master_name: no such cell or master"
+  }
+  $inst swapMaster $master
+}
+close $file
+odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
+puts "ECO: swaps written to 6_1_fill.odb"
