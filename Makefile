@@ -142,9 +142,13 @@ views:
 
 # Bump map and the IR sources of both levels, written from the slice's LEF
 # make signoff writes them again from the slice it has built, so commit them after it.
+# The channel, band and strip sizes are the top flow's own settings.
+top_setting = $(shell sed -n 's/^export $(1) = //p' flow/rsm_top/config.mk)
+
 bumps:
 	@mkdir -p $(BUILD_DIR)/bumps
-	tclsh scripts/bump_map.tcl $(SLICE_RESULTS)/rsm_slice.lef 5 8 49.68 signoff/rsm_top.bumps.toml \
+	tclsh scripts/bump_map.tcl $(SLICE_RESULTS)/rsm_slice.lef $(call top_setting,SLICE_CHANNEL) \
+	  $(call top_setting,BAND_ROWS) $(call top_setting,STRIP_HEIGHT) signoff/rsm_top.bumps.toml \
 	  signoff/rsm_slice.bumps.toml $(BUILD_DIR)/bumps u_slice0
 
 # Pictures of the placed levels

@@ -154,3 +154,21 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - not run
      - not recorded
+   * - Top, detailed route stopped at the register-file pins (222fccc)
+     - top, detailed route stopped (DRT-0255)
+     - not counted
+     - -5.4 (global route)
+     - -7.4
+     - +5.0 (margin 5)
+     - 0
+     - 14,093 at 60% of the first pass
+     - not recorded
+   * - Slice, second routed run and sign-off (13eac8c, ECO of a7191ac)
+     - slice, routed, GDS, sign-off
+     - 45,931
+     - -25.1 (sign-off; -39.9 before the ECO)
+     - -535.6
+     - +5.0
+     - 0
+     - 0 (router); sign-off rule misses from lost patch wires
+     - 6,730.5 with taps (55.8%)
