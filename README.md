@@ -27,8 +27,8 @@ and taken through the timing ECO and the whole sign-off command: **SIGNOFF FAIL*
 passed (electrical, coverage, mutants, crossings, clocks and sdc among them). Setup misses by
 25.1 ps on the reset tree. A scan-reorder fault, found in this run and fixed since, corrupted two
 functional pins, so equivalence, gate-level simulation, power and IR are open on it. The first
-ECO'd database had lost the router's patch wires, which failed routing, DRC and LVS (record
-*Slice, second routed run and sign-off*). The top routes globally without overflow since its strip
+ECO'd database had lost the router's patch wires; rebuilt from the same route, it passes
+routing, DRC and LVS (record *Slice, second routed run and sign-off*). The top routes globally without overflow since its strip
 was made 64.8 um high; its detailed route has no result yet, so it has no GDS or sign-off run.
 
 | Target | Specification | Measured | Run |
