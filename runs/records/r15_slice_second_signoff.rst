@@ -90,5 +90,15 @@ routing, DRC (36 of 169 windows drawn) and LVS, and read the same slack:
    FAIL  lvs          7 of 8 items passed   (only the pending row, now removed)
    OPEN  slack        setup -0.025101 ns, 41 of 15054 endpoints
 
-Not rerun in this session: the clock tree, route and full sign-off with the reorder fix, which
-take about four hours together.
+The clock tree stage was then run again from the same placement with the fixed reorder, in a
+scratch variant. Sign-off's equivalence check passed on that database (6 of 6 items), where it had
+failed on the first one, and no input pin's driver through buffers differed from the placed
+database's (93,408 pins compared):
+
+.. code-block:: text
+
+   chain  0:  1826 flops in 7 arrival bins from 148.5 to 179.0 ps, 0 link buffers removed
+   PASS  equiv        6 of 6 items passed, 64 s
+
+Not rerun in this session: the route and full sign-off with the reorder fix, which take about
+four hours together.
