@@ -172,3 +172,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 0 (router); sign-off rule misses from lost patch wires
      - 6,730.5 with taps (55.8%)
+   * - Top, second detailed route with the register files on track (ac303b4)
+     - top, detailed route unfinished (pass 11)
+     - not counted
+     - -4.9 (global route)
+     - -6.4
+     - +5.0 (margin 5)
+     - 0
+     - 56 (M3 shorts in the port-buffer band)
+     - not recorded

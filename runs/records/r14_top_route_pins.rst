@@ -31,5 +31,33 @@ Fix
 The register files' lower edge is now snapped to 2.16 µm, a multiple of both the row height and
 the M4 pitch, which puts every pin on an M4 track (y = 155.52 µm).
 
-Not judged yet when this record was written: the detailed route of the top with the new
-placement.
+Second detailed route
+---------------------
+
+With the pins on track (ac303b4), pin access drew no warning and the route ran through its passes,
+six threads beside the slice's sign-off:
+
+================ ====== ====== ====== ===== ===== ===== ===== ===== ===== =====
+Pass             0      1      2      3     4     5     6     7     8     9, 10
+================ ====== ====== ====== ===== ===== ===== ===== ===== ===== =====
+violations after 14,504 2,058  1,294  179   110   90    90    60    60    56
+================ ====== ====== ====== ===== ===== ===== ===== ===== ===== =====
+
+After 3 h 30 min it was in its eleventh pass with 56 left, every one a short on M3 between a
+supply and a traversal net at the upper edge of the port-buffer band:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:VDD_RT net:req_entry0\[440\]
+     bbox = (88.8120, 2.9530) - (88.8300, 2.9870) on Layer M3
+
+The band's rails reach the VDD_RT straps on M9 through stacks of vias (``add_pdn_connect -layers
+{M2 M9}``) under every 2 um strap, so a third of the band's width has supply metal on M3 to M8 at
+each rail. A traversal net climbs on M3 from its buffer in the band to the slice pin 2 um above,
+and under a strap it has no free track. The next run keeps the stacks off the band's upper rail
+or the port buffers out from under the straps.
+
+The route had not ended when this session closed, so the top has no final database, GDS or
+sign-off run. The top's clock tree was also built with the scan reorder fault of record *Slice,
+second routed run and sign-off*, so it is rerun from its clock tree in any case.
