@@ -29,7 +29,7 @@ passed (electrical, coverage, mutants, crossings, clocks and sdc among them). Se
 functional pins, so equivalence, gate-level simulation, power and IR are open on it. The first
 ECO'd database had lost the router's patch wires; rebuilt from the same route, it passes
 routing, DRC and LVS (record *Slice, second routed run and sign-off*). The top routes globally without overflow since its strip
-was made 64.8 um high; its detailed route has no result yet, so it has no GDS or sign-off run.
+was made 64.8 um high; its detailed route had not ended, so it has no GDS or sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,7 +61,9 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
 
 * The top's detailed route, GDS and sign-off run, and the flat timing across both levels. A first
   detailed route stopped on register-file pins that lay off their M4 tracks; the macros now sit on
-  the track grid.
+  the track grid. The second went from 14,504 to 56 violations, all M3 shorts where traversal nets
+  climb out of the port-buffer band under its M2-to-M9 via stacks, and had not ended. The top is
+  also rerun from its clock tree for the scan-reorder fix.
 * The slice must be rerun from its clock tree with the scan-reorder fix (commit ca59bd8). Until
   then equivalence, gate-level simulation on the final netlist, power and IR stay open.
 * Slice setup: -25.1 ps on the reset tree after routing, which read +0.05 ps at global route.
