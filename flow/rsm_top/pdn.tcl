@@ -61,7 +61,9 @@ lassign [m9_stripe_settings $outline VDD_RT] m9_offset m9_nets
 add_pdn_stripe -grid switched -layer M9 -width $::m9_width -spacing [expr {$::m9_step - $::m9_width}] \
   -pitch [expr {2 * $::m9_step}] -offset $m9_offset -nets $m9_nets
 add_pdn_connect -grid switched -layers {M1 M2}
-add_pdn_connect -grid switched -layers {M2 M9} -cut_pitch 0.114
+# Two cut columns a strap keep M3 to M8 open beside each stack. Stacks as wide as the 2 um
+# straps left the traversal nets no M3 track out of the band, and the router ended on shorts.
+add_pdn_connect -grid switched -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # Slices
 # The slice brings its VDD and VSS out on M8, and the switched grid's M9 lands on them.

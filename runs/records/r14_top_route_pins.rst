@@ -55,8 +55,10 @@ supply and a traversal net at the upper edge of the port-buffer band:
 The band's rails reach the VDD_RT straps on M9 through stacks of vias (``add_pdn_connect -layers
 {M2 M9}``) under every 2 um strap, so a third of the band's width has supply metal on M3 to M8 at
 each rail. A traversal net climbs on M3 from its buffer in the band to the slice pin 2 um above,
-and under a strap it has no free track. The next run keeps the stacks off the band's upper rail
-or the port buffers out from under the straps.
+and under a strap it has no free track. The band's stacks now take two cut columns a strap
+(``-max_columns 2``). Built on the same floorplan, the band's M3 supply shapes under y = 3.4 µm
+shrink from 2,966 µm of total width (widest 1.98 µm) to 223 µm (widest 0.15 µm), with the same
+1,504 stacks. The route has not been run with it.
 
 The route had not ended when this session closed, so the top has no final database, GDS or
 sign-off run. The top's clock tree was also built with the scan reorder fault of record *Slice,
