@@ -62,8 +62,8 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
 * The top's detailed route, GDS and sign-off run, and the flat timing across both levels. A first
   detailed route stopped on register-file pins that lay off their M4 tracks; the macros now sit on
   the track grid. The second went from 14,504 to 56 violations, all M3 shorts where traversal nets
-  climb out of the port-buffer band under its M2-to-M9 via stacks, and had not ended. The top is
-  also rerun from its clock tree for the scan-reorder fix.
+  climb out of the port-buffer band under its M2-to-M9 via stacks, and had not ended. Those stacks
+  now take two cut columns (not yet routed), and the top is rerun from its floorplan.
 * The slice must be rerun from its clock tree with the scan-reorder fix (commit ca59bd8). Until
   then equivalence, gate-level simulation on the final netlist, power and IR stay open.
 * Slice setup: -25.1 ps on the reset tree after routing, which read +0.05 ps at global route.
