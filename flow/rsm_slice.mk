@@ -39,7 +39,7 @@ SLICE_PLACE_INPUTS = $(SLICE_SETTINGS) flow/rsm_slice/pins.tcl flow/rsm_slice/gl
   flow/common/scan_stitch.tcl flow/common/scan_order.tcl flow/rsm_slice/place_repair.tcl
 SLICE_CTS_INPUTS = flow/rsm_slice/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl
-SLICE_ROUTE_INPUTS = flow/rsm_slice/route.mk
+SLICE_ROUTE_INPUTS = flow/rsm_slice/route.mk flow/rsm_slice/grt_pre.tcl
 SLICE_FINAL_INPUTS = flow/rsm_slice/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl
 
 # Run a stage when the content of its inputs has changed

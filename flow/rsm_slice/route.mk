@@ -21,3 +21,10 @@ export HOLD_SLACK_MARGIN = 5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/layer_rc.tcl
+
+# Global route repair
+# The second routed run lost 40 ps on the reset tree between global and detailed route, most of
+# it on long nets near the slew limit (97 ps of wire on one of them, 290 ps at its far pin).
+# Repair at global route rebuffers nets above 240 ps and aims setup 10 ps past zero.
+export SLEW_MARGIN = 25
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/grt_pre.tcl

@@ -26,3 +26,10 @@ export ECO_SUPPLY_TCL = $(TOP_FLOW)/reconnect.tcl
 export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/layer_rc.tcl
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# Global route repair
+# The slice's second routed run lost 40 ps between global and detailed route on long nets near
+# the slew limit, and the top's nets are longer. Repair at global route rebuffers nets above
+# 240 ps and aims setup 10 ps past zero.
+export SLEW_MARGIN = 25
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
