@@ -31,12 +31,13 @@ set_voltage_domain -name PD_RT -region RT_GRID -power VDD_RT -ground VSS
 # Strip rails and straps
 # M6 carries no strap, because it holds most of the east-west crossing over the register files.
 # The M5 to M8 stacks keep two rows of cuts to spare the M6 tracks under each M8 strap.
-# M5 matches the slice's straps. At 0.12 um every 10.8 um the rails of the placed strip dropped
-# 3.4% of VDD_AON.
+# M5 takes the slice's width and pitch, because at 0.12 um every 10.8 um the rails of the placed
+# strip dropped 3.4% of VDD_AON. Its pairs sit between the M7 pairs. Under an M7 strap of the
+# other net the M5 to M8 stacks can't be cut, and the strip's rails were left unconnected.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 5.4
 
 # Spread VDD_AON along the strip on M8
