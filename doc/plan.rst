@@ -801,7 +801,9 @@ top       2.4%           1.92%              13.4 mV
 total     3.0%           2.4%               16.8 mV
 ========= ============== ================== =====================
 
-VDD_AON is held to the top's share. The power window covers only the spill-saturated phase of
+VDD_AON is held to the top's share. The strip's M5 straps are as wide and as close as the
+slice's (0.216 um every 5.4 um) and lie between the M7 straps. With half the width at twice the
+pitch, the placed strip was estimated at 3.4% on VDD_AON. The power window covers only the spill-saturated phase of
 the workload run, so the analysed power is the peak. The SRAM power for IR is an estimate from
 an abstract model: 2.0 mW for each ``fakeram_256x64`` (8.0 mW a slice) and 1.5 mW for each
 ``fakeregfile_64x64`` (12.0 mW in the top).
@@ -925,6 +927,12 @@ its own.
 
 Timing ECO
 ----------
+
+Repair at global route works from estimated wire parasitics, and on a long net near the slew
+limit the routed delay can be much larger. Each level therefore rebuffers at global route every
+net above 240 ps, 25% inside the library's 320 ps limit, and repairs setup to 10 ps. Repaired to
+zero, the slice's second routed run lost 40 ps on its reset tree between global and detailed
+route.
 
 After routing, each level goes through a timing ECO before its final report. Its parasitics are
 extracted and read for each corner, and the cells of the failing paths are swapped between the
