@@ -5,12 +5,13 @@ source [file join [file dirname [info script]] scan_order.tcl]
 set block [ord::get_db_block]
 set bin_ps 5.0
 
-# Follow a net to the scan input it feeds, through buffers that drive one pin each
-# Each buffer on the net is tried in turn, since a net can also feed single-load buffers of the
-# functional logic.
+# Follow a net to the scan input it feeds, through buffers
+# Each buffer on the net is tried in turn. Repair can hang a link's scan input on a wire buffer
+# that also drives functional pins, so such buffers are followed too. Only the buffers behind the
+# last shared one drive the link alone, and only those are returned for removal.
 proc scan_link_end { net {depth 0} } {
   if { $depth >= 32 } {
-    return [list "" {}]
+    return [list "" {} 0]
   }
   set candidates {}
   foreach iterm [$net getITerms] {
@@ -20,22 +21,24 @@ proc scan_link_end { net {depth 0} } {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if { [[$iterm getMTerm] getName] == "SI" && [string match SDF* $master] } {
-      return [list $iterm {}]
+      return [list $iterm {} 1]
     }
-    if { [regexp {^(BUF|HB)} $master] } {
-      set output [[$inst findITerm Y] getNet]
-      if { $output != "NULL" && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0 } {
-        lappend candidates $inst
-      }
+    if { [regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] != "NULL" } {
+      lappend candidates $inst
     }
   }
   foreach inst $candidates {
-    lassign [scan_link_end [[$inst findITerm Y] getNet] [expr { $depth + 1 }]] end buffers
-    if { $end != "" } {
-      return [list $end [linsert $buffers 0 $inst]]
+    set output [[$inst findITerm Y] getNet]
+    lassign [scan_link_end $output [expr { $depth + 1 }]] end buffers alone
+    if { $end == "" } {
+      continue
     }
+    if { $alone && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0 } {
+      return [list $end [linsert $buffers 0 $inst] 1]
+    }
+    return [list $end $buffers 0]
   }
-  return [list "" {}]
+  return [list "" {} 0]
 }
 
 # Reorder each chain so that clock arrival falls along it
