@@ -4,13 +4,13 @@
 # Each slice clocks its registers about 180 ps (SS) after its clk pin, so the pin must be reached
 # that much ahead of the top's registers. The tree builder, given the slices' insertion delay,
 # delays the top's registers by thousands of buffers instead, so it builds without it and the
-# slice clock gates are taken off its tree and fed from the port through three buffers: one at the
-# port, one at the middle of the strip's south edge and one beside each gate.
+# slice clock gates are taken off its tree and fed from the port through a trunk of their own.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
 set branch_master [$db findMaster BUFx8_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx3_ASAP7_75t_R]
 
 # Find the slice clock gates
 set gates {}
@@ -57,13 +57,31 @@ foreach entry $gates {
   lassign [[lindex $entry 1] getLocation] x y
   set gate_y [expr { $gate_y + $y / [llength $gates] }]
 }
-set middle [trunk_buffer $block $trunk_master clkbuf_slice_middle $port_x $gate_y $trunk]
 
-# One branch buffer beside each gate
+# One branch a gate: a driver at the middle, a repeater halfway and a buffer beside the gate
+# A single buffer at the middle drove all four branches. Its far ends saw 334 ps slew, the outer
+# slices' pins were reached only 44 ps ahead of the top's registers, and traversal inputs, whose
+# nets stay untouched, missed hold at the slice pins by up to 116 ps. A slice's pin must be reached
+# between about 240 and 295 ps at SS: earlier fails setup into trv_req0_valid, later fails hold
+# into the request entries. A branch to a gate more than 200 um from the port takes no buffer
+# beside the gate, which makes up for its longer wire.
 foreach entry $gates {
   lassign $entry slice_name gate
+  set name [string map {u_ {}} $slice_name]
   lassign [$gate getLocation] x y
-  set branch [trunk_buffer $block $branch_master "clkbuf_slice_[string map {u_ {}} $slice_name]" $x $y $middle]
+  set net [trunk_buffer $block $trunk_master "clkbuf_slice_${name}_drive" $port_x $gate_y $trunk]
+  set repeater_x [expr { ($port_x + $x) / 2 }]
+  set net [trunk_buffer $block $trunk_master "clkbuf_slice_${name}_repeat" $repeater_x $gate_y $net]
+  set distance [expr { double(abs($x - $port_x) + abs($y - $port_y)) / $dbu }]
+  if { $distance > 200 } {
+    set branch $net
+  } else {
+    set branch [trunk_buffer $block $branch_master "clkbuf_slice_$name" $x $y $net]
+  }
+
+  # Upsize the gate
+  # The one-fold gate drove the slice's clk pin with 218 ps slew.
+  $gate swapMaster $gate_master
   set clock_pin [$gate findITerm CLK]
   set old_net [$clock_pin getNet]
   $clock_pin disconnect
@@ -80,6 +98,30 @@ foreach entry $gates {
     odb::dbNet_destroy $old_net
     set old_net $upstream
   }
-  puts [format "Clock gate %s of %s fed from the slice trunk, %.0f um from the port" [$gate getName] $slice_name \
-    [expr { double(abs($x - $port_x) + abs($y - $port_y)) / $dbu }]]
+  puts [format "Clock gate %s of %s fed from the slice trunk, %.0f um from the port" [$gate getName] $slice_name $distance]
 }
+
+# Slow the port buffers of hold-bound slice inputs
+# The request entries are registered at the slice pins, about 120 ps (FF) behind the slice's clk
+# pin, while trv_req0_valid runs deep into the slice. No trunk delay meets both, so a traversal
+# input short of the hold margin, with setup to spare, takes a delay cell as its port buffer.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slowed 0
+foreach slice [get_cells -filter "ref_name == rsm_slice"] {
+  foreach pin [get_pins -of_objects $slice -filter "direction == input"] {
+    if { ![string match trv_req* [get_property $pin lib_pin_name]] } {
+      continue
+    }
+    if { [get_property $pin slack_min] >= $::env(HOLD_SLACK_MARGIN) || [get_property $pin slack_max] < 150 } {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    replace_cell [get_cells -of_objects $driver] HB4xp67_ASAP7_75t_R
+    incr slowed
+  }
+}
+estimate_parasitics -placement
+puts "Traversal port buffers made delay cells for hold at the slice pins: $slowed"
