@@ -900,8 +900,7 @@ Clock plan
 
 The ``clk`` tree of the top starts at the north centre and balances the registers of the strip.
 The four slice clock gates are taken off that tree and fed from the port through a trunk of their
-own (one buffer at the port, one at the middle of the strip's south edge and one beside each
-gate), so that each slice's ``clk`` pin is reached ahead of the top's registers by about the
+own, so that each slice's ``clk`` pin is reached ahead of the top's registers by about the
 slice's own insertion delay, and the registers on both sides of the boundary are clocked together
 (design review, R14). The tree builder is run without the slices' insertion delay, because with it
 the top's registers were delayed by thousands of buffers (run record *Top, clock tree with the
@@ -914,6 +913,16 @@ capture. The hold margin of a boundary path at FF is then about 35 ps of clock t
 14 ps of clamp or buffer, less 10 ps of flop hold, 8 ps of uncertainty and 20 ps of skew, that is
 about +11 ps. Repair adds hold buffers only where the measured skew exceeds that budget. Without
 early clocking the same paths would miss hold by about 55 ps.
+
+The trunk has a buffer at the port and, for each gate, a driver at the middle of the strip's
+south edge, a repeater halfway and a buffer beside the gate. The two outer gates, about 250 um
+from the port, take no buffer beside them, which makes up for their longer wire. The gates are
+ICGx3. Each slice's ``clk`` pin must be reached inside a narrow window: earlier, setup into
+``trv_req0_valid`` fails, and later, hold into the request entries, which are registered at the
+slice pins, fails. At SS the window is about 240 to 295 ps after the port. It is narrower at FF,
+where wire delay is a larger share of the trunk, so a traversal input that misses the hold margin
+and has more than 150 ps of setup slack takes a delay cell (HB4xp67) as its port buffer. The
+traversal nets themselves are never buffered (see *Port budgets at the top*).
 
 ``pclk`` enters at the west edge and reaches only the APB registers, the handshake and their
 synchronizers.
