@@ -1,6 +1,10 @@
 include = ["signoff/rsm_top.limits.toml", "signoff/rsm_top.bumps.toml"]
 design = "designs/rsm_top.json"
 
+# The slice views the top was built with (make's TOP_SLICE_VIEWS)
+[vars]
+slice_views = "build/orfs/results/asap7/rsm_slice/base"
+
 [files]
 synth = "build/orfs/results/asap7/rsm_top/base/1_2_yosys.v"
 odb = "build/orfs/results/asap7/rsm_top/base/6_final.odb"
@@ -17,13 +21,13 @@ model = ["rtl/macro_models/fakeregfile_64x64.v"]
 # The stack slice, hardened by its own flow; its views are written from the routed slice
 [[macro]]
 name = "rsm_slice"
-lef = "build/orfs/results/asap7/rsm_slice/base/rsm_slice.lef"
-gds = "build/orfs/results/asap7/rsm_slice/base/6_final.gds"
+lef = "$slice_views/rsm_slice.lef"
+gds = "$slice_views/6_final.gds"
 
 [macro.lib]
-slow = "build/orfs/results/asap7/rsm_slice/base/rsm_slice_slow.lib"
-fast = "build/orfs/results/asap7/rsm_slice/base/rsm_slice_fast.lib"
-typical = "build/orfs/results/asap7/rsm_slice/base/rsm_slice_typical.lib"
+slow = "$slice_views/rsm_slice_slow.lib"
+fast = "$slice_views/rsm_slice_fast.lib"
+typical = "$slice_views/rsm_slice_typical.lib"
 
 # Scan chains of the top's own flops
 [[inserted]]
