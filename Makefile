@@ -9,7 +9,7 @@ JOBS ?= 8
 export BUILD_DIR
 
 .PHONY: help test ci model lint bench mutants flow-checks early floorplan-check images signoff views clean \
-  final-checks power-cycle clamp-check bumps scan-shift flat-timing
+  final-checks check-cases power-cycle clamp-check bumps scan-shift flat-timing
 
 help:
 	@echo "make test        CI: lock, design, bench, mutants, slice flow to placement, early sign-off, floorplan check"
@@ -18,6 +18,7 @@ help:
 	@echo "make bench       the testbench through signoff, both levels"
 	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off and the project's scripts"
 	@echo "make views       hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make check-cases the project's own checks on bad inputs, each of which must fail"
 	@echo "make images      pictures of the placed and routed slice and top in $(BUILD_DIR)/images"
 
 include flow/rsm_slice.mk
@@ -63,7 +64,8 @@ TOP_SCAN_CHAINS = clk 16 2 pclk 18 1
 FINAL_CHECKS = $(BUILD_DIR)/final_checks
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 FINAL_CHECK_NAMES = rsm_slice.signoff rsm_top.signoff slice_floorplan slice_slvt top_slvt top_channels \
-  slice_scan top_scan slice_cells top_cells clamps power_cycle slice_scan_shift top_scan_shift flat_timing
+  slice_scan top_scan slice_cells top_cells clamps power_cycle slice_scan_shift top_scan_shift flat_timing \
+  check_cases
 
 # Run one check and keep its output and exit status
 # $(1) name, $(2) command
@@ -104,6 +106,79 @@ final-checks:
 	$(call final_check,top_scan_shift,scripts/scan_shift.sh --level rsm_top --slice-netlist $(SLICE_RESULTS)/6_final.v \
 	  --top-netlist $(TOP_RESULTS)/6_final.v --out $(BUILD_DIR)/scan_shift/rsm_top)
 	$(call final_check,flat_timing,scripts/flat_timing.sh --from signoff --out $(BUILD_DIR)/flat_timing)
+	$(call final_check,check_cases,$(MAKE) --no-print-directory check-cases)
+
+# The project's own checks on bad inputs
+# The databases are read only. Every case must exit non-zero with its expected line, and the
+# target fails at the end if any case passed or failed for another reason.
+CASES = $(BUILD_DIR)/check_cases
+CASES_SLICE_ODB ?= $(SLICE_PLACED_ODB)
+CASES_TOP_ODB ?= $(TOP_PLACED_ODB)
+CASE_OPENROAD = openroad -threads 1 -exit -no_init -db
+
+# Flat timing of a small generated design
+# $(1) its folder
+case_flat = env FLAT_JOBS=1 FLAT_THREADS=1 FLAT_SDC=$(1)/case.sdc scripts/flat_timing.sh --modes func --corners slow \
+  --top-netlist $(1)/rsm_top.v --slice-netlist $(1)/rsm_slice.v --slice-spef $(1)/rsm_slice.spef --out $(CASES)/flat_timing
+
+# Run one case that must fail
+# $(1) name, $(2) line expected in its output, $(3) command
+define bad_case
+	@$(3) > $(CASES)/$(1).log 2>&1; status=$$?; line=$$(grep -m 1 -e '$(2)' $(CASES)/$(1).log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "$(1): exit status $$status, $$line"; \
+	  else echo "$(1): UNEXPECTED, exit status $$status (see $(CASES)/$(1).log)"; touch $(CASES)/unexpected; fi
+endef
+
+check-cases:
+	rm -rf $(CASES)
+	mkdir -p $(CASES)
+	for case in bank_turned utilization_high slvt_high chain_cut no_cells; do \
+	  CASE=$$case CASE_OUT=$(CASES)/$$case.odb openroad -threads 1 -exit -no_init -db $(CASES_SLICE_ODB) \
+	    tests/cases/odb_case.tcl > $(CASES)/$$case.odb.log 2>&1 || exit 1; \
+	done
+	CASE=channel_wide CASE_OUT=$(CASES)/channel_wide.odb openroad -threads 1 -exit -no_init -db $(CASES_TOP_ODB) \
+	  tests/cases/odb_case.tcl > $(CASES)/channel_wide.odb.log 2>&1
+	python3 tests/cases/clamp_netlist.py $(CASES)/clamp_good.v --liberty $(CASES)/rsm_slice_ports.lib
+	python3 tests/cases/scan_netlist.py $(CASES)/scan_link.v --fault link
+	python3 tests/cases/scan_netlist.py $(CASES)/scan_enable.v --fault enable
+	python3 tests/cases/flat_timing_case.py $(CASES)/flat --period 10
+	python3 tests/cases/flat_timing_case.py $(CASES)/flat_unclocked --period 0
+	tests/cases/summary_folder.sh $(CASES)/summary
+	$(call bad_case,floorplan_bank_turned,FAIL .* is R0. not MY,$(CASE_OPENROAD) $(CASES)/bank_turned.odb scripts/check_floorplan.tcl)
+	$(call bad_case,floorplan_utilization,FAIL utilization,$(CASE_OPENROAD) $(CASES)/utilization_high.odb scripts/check_floorplan.tcl)
+	$(call bad_case,slvt,FAIL SLVT share above the limit,$(CASE_OPENROAD) $(CASES)/slvt_high.odb scripts/check_slvt.tcl)
+	$(call bad_case,channels,FAIL channel between,$(CASE_OPENROAD) $(CASES)/channel_wide.odb scripts/check_channels.tcl)
+	$(call bad_case,scan_chain_cut,FAIL chain .* breaks after,env SCAN_CHAINS="$(SLICE_SCAN_CHAINS)" \
+	  $(CASE_OPENROAD) $(CASES)/chain_cut.odb scripts/check_scan.tcl)
+	$(call bad_case,cells_none,FAIL no standard cells,$(CASE_OPENROAD) $(CASES)/no_cells.odb scripts/report_cells.tcl)
+	$(call bad_case,clamps_bypass_tied,clamp-check: violation,scripts/check_clamps.tcl tests/cases/clamp_bypass_tied.v \
+	  --slice-lib $(abspath $(CASES))/rsm_slice_ports.lib)
+	$(call bad_case,power_cycle_iso_early,turned unknown,scripts/power_cycle.sh --fault iso_early --out $(CASES)/power_cycle)
+	$(call bad_case,power_cycle_no_x,known output bits while VDD_RT is off,scripts/power_cycle.sh --fault no_x \
+	  --out $(CASES)/power_cycle)
+	$(call bad_case,scan_shift_link,chain 1 reaches 0 scan inputs,env SCAN_SHIFT_THREADS=1 scripts/scan_shift.sh \
+	  --level rsm_slice --slice-netlist $(CASES)/scan_link.v --out $(CASES)/scan_shift)
+	$(call bad_case,scan_shift_enable,chain 1: MISMATCH,env SCAN_SHIFT_THREADS=1 scripts/scan_shift.sh \
+	  --level rsm_slice --slice-netlist $(CASES)/scan_enable.v --out $(CASES)/scan_shift)
+	$(call bad_case,flat_timing_slack,negative slack in 1 of 1 sessions,$(call case_flat,$(CASES)/flat) \
+	  --top-spef $(CASES)/flat/rsm_top.spef)
+	$(call bad_case,flat_timing_no_spef,missing input,$(call case_flat,$(CASES)/flat) --top-spef $(CASES)/flat/absent.spef)
+	$(call bad_case,flat_timing_unclocked,no setup path is timed,$(call case_flat,$(CASES)/flat_unclocked) \
+	  --top-spef $(CASES)/flat_unclocked/rsm_top.spef)
+	$(call bad_case,ir_map_no_voltage,has no voltage column,python3 scripts/ir_map.py tests/cases/ir_no_voltage.csv \
+	  --out $(CASES)/ir_map.png)
+	$(call bad_case,ir_map_bad_line,line 3 can.t be read,python3 scripts/ir_map.py tests/cases/ir_bad_line.csv \
+	  --out $(CASES)/ir_map.png)
+	$(call bad_case,ir_map_nan,line 3 holds a value that is not a number,python3 scripts/ir_map.py \
+	  tests/cases/ir_nan.csv --out $(CASES)/ir_map.png)
+	$(call bad_case,summary_failed,FAIL failed_check,scripts/signoff_summary.sh $(CASES)/summary good_check failed_check)
+	$(call bad_case,summary_missing,FAIL absent_check: no result,scripts/signoff_summary.sh $(CASES)/summary \
+	  good_check absent_check)
+	$(call bad_case,summary_open,OPEN rsm_top.signoff,scripts/signoff_summary.sh $(CASES)/summary \
+	  rsm_slice.signoff rsm_top.signoff)
+	$(call bad_case,summary_empty,FAIL usage,scripts/signoff_summary.sh $(CASES)/summary)
+	@if [ -e $(CASES)/unexpected ]; then echo "check-cases: some cases did not fail as expected"; exit 1; fi
+	@echo "check-cases: every case failed as expected"
 
 # Scan shift simulation through every chain of both final netlists
 scan-shift:

@@ -972,6 +972,140 @@ pop latency                  5 cycles     against a limit of 9, leaving four sta
 The credit round trip of 4 cycles is an estimate and has not been measured on the RTL.
 
 
+Own checks
+==========
+
+Sign-off does not measure every target, so the project's own scripts check the rest, and each of
+them is seen to fail on a bad input. You run these cases with ``make check-cases``, which writes
+every bad input, runs the script on it and expects a non-zero exit together with the script's
+failure line. The target fails at the end if any case passes or fails for another reason. It takes
+about 3 minutes on one thread. ``make signoff`` runs it with the other checks, and ``make test``
+does not, because CI places no top.
+
+The layout cases are written at run time from the placed slice and the placed top
+(``CASES_SLICE_ODB`` and ``CASES_TOP_ODB``, by default the flow's placed databases), which are
+only read. The small netlists, parasitics and result folders are written by generators in
+``tests/cases``, where the voltage tables and the clamp netlist are kept. The figures below come
+from the rebuilt slice after its clock tree and from the placed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 28 28 27
+
+   * - Script
+     - What it holds
+     - Bad input
+     - Result seen
+   * - ``check_floorplan.tcl``
+     - slice utilization 44 to 56%, bank type, orientation, edge and pin side, halos, port sides
+       and layers, routing layers
+     - the west bank turned to ``R0``
+     - exit 1, bank "is R0, not MY" and has its pins facing west
+   * -
+     -
+     - 1,000 µm² of buffers added at the core centre
+     - exit 1, "utilization 63.9% outside 44 to 56%"
+   * - ``check_slvt.tcl``
+     - SLVT at most 35% of standard cells
+     - RVT and LVT cells swapped to SLVT up to 40%
+     - exit 1, "SLVT share above the limit" (40.0%)
+   * - ``check_channels.tcl``
+     - channels of 10 µm at most between slices and between the slices and the strip
+     - ``u_slice3`` moved 6 µm east
+     - exit 1, channel between ``u_slice2`` and ``u_slice3`` of 11.292 µm
+   * - ``check_scan.tcl``
+     - every scan flop on exactly one chain from its scan input to its scan output, on the
+       chain's clock
+     - the scan input of one flop disconnected
+     - exit 1, chain 2 breaks after 903 flops, 923 flops on no chain
+   * - ``report_cells.tcl``
+     - cells by kind, and fails on a level without standard cells
+     - every standard cell removed
+     - exit 1, "no standard cells in rsm_slice"
+   * - ``check_clamps.tcl``
+     - every slice output into the top crosses a clamp driven by the isolation enable
+     - ``clamp_bypass_tied.v``, with one output bypassed and one clamp enable tied high
+     - exit 1, both violations reported
+   * - ``power_cycle.sh``
+     - no always-on output unknown through the power cycle, and traffic resumes
+     - fault ``iso_early``: isolation released while VDD_RT is off
+     - exit 1, ``scan_out[15:0]`` turned unknown in the power-off phase
+   * -
+     -
+     - fault ``no_x``: slice outputs left known while VDD_RT is off
+     - exit 1, "439 known output bits while VDD_RT is off"
+   * - ``scan_shift.sh``
+     - a pattern shifted through every chain comes out with the chain's length and polarity
+     - a netlist of four chains of four flops, with one scan input cut
+     - exit 1, chain 1 "reaches 0 scan inputs or outputs after 2 flops"
+   * -
+     -
+     - the same netlist with one scan enable tied low
+     - exit 1, chain 1 mismatches in 267 of 512 bits
+   * - ``flat_timing.sh``
+     - no negative slack in the whole design or across a slice boundary
+     - a top with four two-register slices, clocked at 10 ps
+     - exit 1, negative slack (setup −126.8 ps into the slices)
+   * -
+     -
+     - the same design without the top's SPEF
+     - exit 1, "missing input"
+   * -
+     -
+     - the same design with no clock
+     - exit 1, "no setup path is timed, so the constraints clock nothing"
+   * - ``ir_map.py``
+     - a complete voltage table
+     - no Voltage column
+     - exit 1, "has no voltage column"
+   * -
+     -
+     - an empty voltage on one line
+     - exit 1, "line 3 can't be read"
+   * -
+     -
+     - a voltage of ``nan`` on one line
+     - exit 1, "holds a value that is not a number"
+   * - ``signoff_summary.sh``
+     - every named check exits with 0, and every level ends with ``SIGNOFF PASS``
+     - a check that exited with 1
+     - exit 1, "FAIL failed_check"
+   * -
+     -
+     - a check without a result
+     - exit 1, "FAIL absent_check: no result"
+   * -
+     -
+     - a level whose run ends with ``SIGNOFF FAIL``
+     - exit 1, "OPEN rsm_top.signoff"
+   * -
+     -
+     - no check named
+     - exit 1, usage message
+
+Each script also passes on the matching good input. The slice after its clock tree has 55.7%
+utilization, 10.6% SLVT and four chains of 1,826 flops. The placed top has channels of 5.292 µm
+and 5.130 µm, 4.9% SLVT and chains 16 to 18 complete. The clamp netlist without faults, the
+power-cycle run without a fault, the scan netlist without a fault, the test design at 1,000 ps
+(setup +863.2 ps, hold +52.0 ps), a four-point voltage table and a folder of passing results all
+pass.
+
+Three of these cases passed when first run, and the scripts were mended. Flat timing reported a
+design that no clock reaches as ``none`` and passed it, as it would with constraints whose clocks
+match nothing in the netlist. It now stops when the whole design has no timed setup or hold path.
+The IR map took ``nan`` as a voltage and now rejects any value that is not a finite number. The
+summary passed when it was given no check, which an empty list of names in the Makefile would do,
+and now needs a folder and at least one name. Note also that ``SLVT_LIMIT_PCT`` and
+``CHANNEL_LIMIT_UM`` in the environment relax their checks' limits, that ``check_scan.tcl`` does
+not look at the scan enable pins, which only the shift simulation covers, and that a plain flop
+left off every chain in the slice would pass both scan checks.
+
+The power-cycle cases use the testbench's own fault switches, because the script always
+simulates the RTL of the checkout. Negative slack in flat timing is shown only on the small test
+design, because the top has no routed database yet. The fault switches of ``scan_shift.sh`` on the
+final netlists were not run for this table.
+
+
 Verification figures
 ====================
 

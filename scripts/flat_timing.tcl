@@ -172,6 +172,9 @@ foreach side {max min} check {setup hold} {
   if { $worst < 0 } {
     incr negative
   }
+  if { [slack_figure $worst] eq "none" } {
+    stop "no $check path is timed, so the constraints clock nothing"
+  }
 }
 
 progress "whole design timed"

@@ -2,6 +2,7 @@
 # IR drop map from a voltage table
 import argparse
 import csv
+import math
 import struct
 import sys
 import zlib
@@ -31,6 +32,8 @@ def read_points(path):
                 x, y, v = (float(row[columns[key]]) for key in ("x", "y", "v"))
             except (IndexError, ValueError):
                 fail(f"{path} line {number} can't be read: {row}")
+            if not all(math.isfinite(value) for value in (x, y, v)):
+                fail(f"{path} line {number} holds a value that is not a number: {row}")
             points.append((x, y, v))
     if not points:
         fail(f"{path} has no points")

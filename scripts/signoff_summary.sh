@@ -1,6 +1,10 @@
 #!/bin/bash
 # Sign-off summary
 
+if [ $# -lt 2 ]; then
+  echo "FAIL usage: scripts/signoff_summary.sh FOLDER NAME..."
+  exit 1
+fi
 folder=$1
 shift
 failed=0
