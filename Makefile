@@ -217,14 +217,16 @@ views:
 
 # Bump map and the IR sources of both levels, written from the slice's LEF
 # make signoff writes them again from the slice it has built, so commit them after it.
-# The channel, band and strip sizes are the top flow's own settings.
+# The channel, band and strip sizes are the top flow's own settings. The slice is analysed at
+# u_slice2's offset, whose VSS drop was the largest of the four PSM estimates on the routed slice
+# (2.46 mV, the others within 0.01 mV).
 top_setting = $(shell sed -n 's/^export $(1) = //p' flow/rsm_top/config.mk)
 
 bumps:
 	@mkdir -p $(BUILD_DIR)/bumps
 	tclsh scripts/bump_map.tcl $(SLICE_RESULTS)/rsm_slice.lef $(call top_setting,SLICE_CHANNEL) \
 	  $(call top_setting,BAND_ROWS) $(call top_setting,STRIP_HEIGHT) signoff/rsm_top.bumps.toml \
-	  signoff/rsm_slice.bumps.toml $(BUILD_DIR)/bumps u_slice0
+	  signoff/rsm_slice.bumps.toml $(BUILD_DIR)/bumps u_slice2
 
 # Pictures of the placed levels
 images: slice-image top-image
