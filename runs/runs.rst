@@ -181,3 +181,30 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 56 (M3 shorts in the port-buffer band)
      - not recorded
+   * - Top, strip grid, scan links and the slice clock trunk: one trunk buffer (1bf835f)
+     - top, global route, stopped for hold
+     - not counted
+     - +10.5 (global route, to a 10 ps margin)
+     - not read
+     - -64.9 (883 endpoints)
+     - 0
+     - not run
+     - not recorded
+   * - Top, strip grid, scan links and the slice clock trunk: branch a gate (2fa4128)
+     - top, global route; detailed route running
+     - 43,135 after the tree
+     - +10.3 (global route, to a 10 ps margin)
+     - not read
+     - +5.0 (margin 5)
+     - 0
+     - 15,154 after the first pass
+     - not recorded
+   * - Slice, third routed run with global route margins (f8e3398)
+     - slice, routed, GDS, sign-off (OPEN: rtl)
+     - 45,967
+     - +3.1 (sign-off; -4.2 before the ECO)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 6,689.0 cells (55.9%)

@@ -22,14 +22,18 @@ simulation from random starts, makes the slice reset follow the synchronized rst
 figure names the run that made it and the commit of that run's settings (records in
 `runs/records`, table in `runs/runs.rst`).
 
-The slice was rebuilt from synthesis at the settings of commit 13eac8c, routed with no violation
-and taken through the timing ECO and the whole sign-off command: **SIGNOFF FAIL**, 18 checks
-passed (electrical, coverage, mutants, crossings, clocks and sdc among them). Setup misses by
-25.1 ps on the reset tree. A scan-reorder fault, found in this run and fixed since, corrupted two
-functional pins, so equivalence, gate-level simulation, power and IR are open on it. The first
-ECO'd database had lost the router's patch wires; rebuilt from the same route, it passes
-routing, DRC and LVS (record *Slice, second routed run and sign-off*). The top routes globally without overflow since its strip
-was made 64.8 um high; its detailed route had not ended, so it has no GDS or sign-off run.
+The slice was run again from its clock tree at the settings of commit f8e3398 (scan reorder
+fixed, global route repair with slew and setup margins), routed with no violation in 3 h 45 min,
+taken through the timing ECO (+3.1 ps setup, +5.0 ps hold) and the whole sign-off command:
+**SIGNOFF OPEN**, every check passed but `rtl`, which is on the pending list (record *Slice,
+third routed run with global route margins*). The cause of the `rtl` miss is known and shown on a
+scratch synthesis (see below); it needs a new synthesis of both levels.
+
+The top was rebuilt from its floorplan with the slice's routed views, the strip's M5 grid as the
+slice's, its own clock trunk to each slice clock gate and delay cells as port buffers where the
+slice pins are hold-bound (record *Top, strip grid, scan links and the slice clock trunk*). It
+routed globally without overflow at +10.3 ps setup and +5.0 ps hold (both to margin). Its
+detailed route had not ended when these figures were written, so it has no GDS or sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
