@@ -9,14 +9,15 @@ files, and holds the APB registers, the power sequencer and the isolation clamps
 
 ![rsm_slice routed](runs/pictures/rsm_slice_routed.png)
 
-The picture shows one stack slice after routing (run at commit 13eac8c): the four SRAM banks on
+The picture shows one stack slice after routing (run at commit f8e3398): the four SRAM banks on
 its west and east edges with their pins facing the logic, the traversal pins along the south
 edge and the pins to the spill engine along the north edge. The top after its clock tree is in
 `runs/pictures/rsm_top_cts.png` (commit dd29796).
 
 ## Targets and results
 
-The design is **not signed off**. The RTL is frozen at commit ca567fb: a later RTL change needs
+The design is **not signed off**. The figures below come from runs at the settings of commits
+f8e3398 (slice) and 2fa4128 (top). The RTL is frozen at commit ca567fb: a later RTL change needs
 a reason from a report, a review or a failing test. One change since, for the gate-level
 simulation from random starts, makes the slice reset follow the synchronized rst_n at once. Each
 figure names the run that made it and the commit of that run's settings (records in
@@ -37,19 +38,25 @@ detailed route had not ended when these figures were written, so it has no GDS o
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice **-25.1 ps** routed (41 endpoints, sign-off); top -5.4 ps after global route | Slice, second routed run and sign-off (13eac8c); Top, detailed route stopped at the register-file pins (222fccc) |
-| Hold at FF | >= 0 | slice +5.0 ps routed (sign-off); top met with a 5 ps margin at global route | as above |
-| Slice utilization | 56% | 55.8% routed | `scripts/check_floorplan.tcl` on the routed slice (13eac8c) |
-| Top channels | 10 um at most | 5.08 um between slices, 5.13 um to the strip | `scripts/check_channels.tcl` on the top after its tree (dd29796) |
-| SLVT share | 35% at most at each level | slice 10.7% routed, top 5.2% after its tree | `scripts/check_slvt.tcl` (13eac8c; dd29796) |
-| Static IR drop at peak | 0.48% slice, 1.92% top | not measured by sign-off (the workload run fails on the slice's final netlist); PSM estimates on placed databases: slice 0.76% (0.40% with the present grid, trial), top VDD_RT 1.57%, VDD_AON **3.41%**, VSS **3.47%** | bump map (7c07a78) |
+| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +3.1 ps routed (sign-off); top +10.3 ps at global route (repaired to a 10 ps margin) | Slice, third routed run with global route margins (f8e3398); Top, strip grid, scan links and the slice clock trunk (2fa4128) |
+| Hold at FF | >= 0 | slice +5.0 ps routed (sign-off); top +5.0 ps at global route (5 ps margin) | as above |
+| Slice utilization | 56% | 55.9% routed | `scripts/check_floorplan.tcl` on the routed slice (f8e3398) |
+| Top channels | 10 um at most | 5.292 um between slices, 5.130 um to the strip | `scripts/check_channels.tcl` on the top after its tree (2fa4128) |
+| SLVT share | 35% at most at each level | slice 10.8% routed, top 5.0% after its tree | `scripts/check_slvt.tcl` (f8e3398; 2fa4128) |
+| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.261% VDD, 0.263% VSS (sign-off); top not measured by sign-off, PSM estimate on the placed top: VDD_RT 1.22%, VDD_AON **2.97%**, VSS **2.70%** | sign-off of the slice (f8e3398); estimate (e345ab5) |
+| Power on the workload's peak | none set | slice 33.1 mW (sign-off) | f8e3398 |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
 | Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` (ca567fb) |
 | Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the synthesized top: 291 output bits a slice into clamps, 148 traversal bits a slice through port buffers only | `make clamp-check` (222fccc) |
 | Four-state power-cycle simulation | no unknown always-on output | passes (POWER-CYCLE PASS) | `make power-cycle` (cad0be6) |
-| Scan shift through every chain | a pattern through each chain | slice final netlist: 4 chains of 1,826 flops pass; the top is not routed | `scripts/scan_shift.sh` on the routed slice (13eac8c) |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage (13eac8c) |
-| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,931 routed; top 42,312 after its tree | Slice, second routed run (13eac8c); top (dd29796) |
+| Scan shift through every chain | a pattern through each chain | slice final netlist: 4 chains of 1,826 flops pass; the top is not routed | `scripts/scan_shift.sh` on the routed slice (f8e3398) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage (f8e3398) |
+| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,967 routed; top 43,135 after its tree | f8e3398; 2fa4128 |
+
+The IR maps are in `runs/pictures`: the slice's VDD and VSS from sign-off, red at the slice's
+3.36 mV limit, and PSM estimates of the placed top's VDD_AON and VDD_RT (`*_estimate.png`),
+red at the top's 13.44 mV limit. The estimates spread 30 mW of cells by area and take 32 mW a
+slice and 1.5 mW a register file; they are not sign-off figures.
 
 ## What is closed and what is open
 
@@ -58,26 +65,30 @@ review table (*Vinca-RSM Design Review*), the Murphi models of the spill protoco
 pipeline (`make model`), the RTL of both levels at full size (frozen), the top-level testbench
 with its reference model (all twelve runs pass, 100% line and branch coverage), mutants at both
 levels, constraints for every mode, clock-domain crossings, scan chains at both levels, the clamp
-netlist check, the four-state power-cycle simulation, the slice's utilization and electrical
-limits, and the top's global route.
+netlist check, the four-state power-cycle simulation, and the slice's layout: routed, with GDS
+and its hand-off views, and every sign-off check passed but `rtl`. Each of the project's own
+checks is seen to fail on a bad input (`make check-cases`, specification section *Own checks*).
 
 Open, each listed in `signoff/pending` where a sign-off check measures it:
 
-* The top's detailed route, GDS and sign-off run, and the flat timing across both levels. A first
-  detailed route stopped on register-file pins that lay off their M4 tracks; the macros now sit on
-  the track grid. The second went from 14,504 to 56 violations, all M3 shorts where traversal nets
-  climb out of the port-buffer band under its M2-to-M9 via stacks, and had not ended. Those stacks
-  now take two cut columns (not yet routed), and the top is rerun from its floorplan.
-* The slice must be rerun from its clock tree with the scan-reorder fix (commit ca59bd8). Until
-  then equivalence, gate-level simulation on the final netlist, power and IR stay open.
-* Slice setup: -25.1 ps on the reset tree after routing, which read +0.05 ps at global route.
-  The ECO stage swaps threshold-voltage flavours only, so it cannot rebuffer that tree.
-* The slice's RTL match (sign-off `rtl`): 1,470 registers unmatched or different, with the
-  pairing of merged lane registers in doubt.
-* IR drop of the strip: VDD_AON and VSS estimated at 3.4% against the top's 1.92%. The strip's
-  M5 straps are half as wide and twice as far apart as the slice's.
-* The design is larger than planned: about 46,000 cells per slice routed and 42,000 in the top
+* The top's detailed route, GDS and sign-off run in every mode, its port-buffer and IR runs, the
+  flat timing across both levels and the top's scan shift. The top reached detailed routing with
+  the faults of its earlier attempts fixed (band stacks, strip grid, scan links, slice clock
+  trunk); its route was in its second pass (15,154 violations after the first) when these
+  figures were written.
+* The top's clock window at the slice pins is narrow: on placement parasitics the far slices keep
+  about 2 ps of FF hold on the request entries, and the near slices 1 to 3 ps of setup into
+  `trv_req0_valid` before repair.
+* The slice's RTL match (sign-off `rtl`): flops of a widened memory and of read registers lose
+  their RTL names in synthesis. The synthesis change that pairs them all is shown on a scratch
+  run and waits for the next synthesis of both levels.
+* IR drop of the strip: VDD_AON estimated at 2.97% and VSS at 2.70% against the top's 1.92%,
+  worst at the register files' pins, whose own straps and stacks are the next change.
+* The design is larger than planned: about 46,000 cells per slice routed and 43,000 in the top
   after its tree, against the plan's 24,000 and 15,000.
+* A clean `make signoff` reruns the slice from its clock tree, because the stage record of the
+  routed slice was cut when the scan reorder changed for the top (record *Slice, third routed run
+  with global route margins*).
 
 ## Tools
 
@@ -98,6 +109,7 @@ OpenROAD-flow-scripts installs it.
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
 | `make slice-final`, `make top-final` | each level's flow to GDS |
 | `make images` | pictures of the placed and routed levels |
+| `make check-cases` | the project's own checks on bad inputs, each of which must fail (about 3 minutes; reads the placed slice and top) |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh
 clone. Every stage reruns when the content of its inputs changes.
