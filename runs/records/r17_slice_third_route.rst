@@ -92,8 +92,9 @@ bits to 2 of 1,280 and folded 25 output registers into read ports, so those flop
 names. A scratch synthesis that runs the coarse steps one by one with ``memory -nomap -nowiden
 -nordff`` left no register unpaired, and sign-off's ``rtl`` check on that synthesized netlist
 proved 7,285 of 7,288 registers and all 300 macro inputs, the other three resting on its random
-runs (550 s). It was not taken into the flow in this pass, because it means a new synthesis of
-both levels.
+runs (550 s). It is in the flow since d109bd3 (``make test`` passes with it on a clean clone), after
+this run, so the routed slice here predates it and both levels are synthesized again at the next
+``make``.
 
 The scan shift simulation passes on the final netlist (four chains of 1,826 flops, 81 s). Not
 run on this database: flat timing, which needs the routed top.

@@ -27,8 +27,8 @@ The slice was run again from its clock tree at the settings of commit f8e3398 (s
 fixed, global route repair with slew and setup margins), routed with no violation in 3 h 45 min,
 taken through the timing ECO (+3.1 ps setup, +5.0 ps hold) and the whole sign-off command:
 **SIGNOFF OPEN**, every check passed but `rtl`, which is on the pending list (record *Slice,
-third routed run with global route margins*). The cause of the `rtl` miss is known and shown on a
-scratch synthesis (see below); it needs a new synthesis of both levels.
+third routed run with global route margins*). The cause of the `rtl` miss is known, and the synthesis change
+that mends it on a scratch run is in the flow since commit d109bd3 (see below).
 
 The top was rebuilt from its floorplan with the slice's routed views, the strip's M5 grid as the
 slice's, its own clock trunk to each slice clock gate and delay cells as port buffers where the
@@ -79,9 +79,10 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
 * The top's clock window at the slice pins is narrow: on placement parasitics the far slices keep
   about 2 ps of FF hold on the request entries, and the near slices 1 to 3 ps of setup into
   `trv_req0_valid` before repair.
-* The slice's RTL match (sign-off `rtl`): flops of a widened memory and of read registers lose
-  their RTL names in synthesis. The synthesis change that pairs them all is shown on a scratch
-  run and waits for the next synthesis of both levels.
+* The slice's RTL match (sign-off `rtl`): flops of a widened memory and of read registers lost
+  their RTL names in synthesis. The synthesis change that pairs them all, shown on a scratch run,
+  is in the flow since commit d109bd3, after the routed runs above, so both levels are
+  synthesized, placed and routed again at the next `make signoff`.
 * IR drop of the strip: VDD_AON estimated at 2.97% and VSS at 2.70% against the top's 1.92%,
   worst at the register files' pins, whose own straps and stacks are the next change.
 * The design is larger than planned: about 46,000 cells per slice routed and 43,000 in the top
