@@ -87,9 +87,9 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
   worst at the register files' pins, whose own straps and stacks are the next change.
 * The design is larger than planned: about 46,000 cells per slice routed and 43,000 in the top
   after its tree, against the plan's 24,000 and 15,000.
-* A clean `make signoff` reruns the slice from its clock tree, because the stage record of the
-  routed slice was cut when the scan reorder changed for the top (record *Slice, third routed run
-  with global route margins*).
+* The slice's stage record was cut when the scan reorder changed for the top (record *Slice,
+  third routed run with global route margins*). With the synthesis change above, `make signoff`
+  rebuilds both levels from synthesis in any case.
 
 ## Tools
 
