@@ -45,7 +45,7 @@ TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_p
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl \
   $(addprefix flow/rsm_top/,cts_post.tcl slice_clocks.tcl reconnect.tcl supplies.tcl)
 TOP_ROUTE_INPUTS = flow/rsm_top/route.mk flow/rsm_top/grt_pre.tcl
-TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl $(TOP_SLICE_GDS)
+TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl flow/rsm_top/fill_supplies.tcl $(TOP_SLICE_GDS)
 
 # Run a stage when the content of its inputs has changed
 # $(1) stage, $(2) inputs, $(3) hash of the stage before, $(4) output, $(5) ORFS targets

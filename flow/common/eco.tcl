@@ -182,5 +182,10 @@ foreach line [split [read $file] "\n"] {
   $inst swapMaster $master
 }
 close $file
+
+# Connect what the level's own hook names, on the database written
+if {[env_var_exists_and_non_empty ECO_SUPPLY_TCL]} {
+  source $::env(ECO_SUPPLY_TCL)
+}
 odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
 puts "ECO: swaps written to 6_1_fill.odb"

@@ -18,8 +18,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export HOLD_SLACK_MARGIN = 5
 
 # Timing ECO
-# Cells added by the ECO join their supplies as in the post-tree repair.
-export ECO_SUPPLY_TCL = $(TOP_FLOW)/reconnect.tcl
+# The fill cells of the port-buffer band join VDD_RT on the database the ECO writes. The first
+# routed top had 5,112 fill and decap cells there on VDD_AON, and sign-off's grid check failed.
+export ECO_SUPPLY_TCL = $(TOP_FLOW)/fill_supplies.tcl
 
 # Final report and GDS
 # The slice's own GDS is merged, and the register files have no layout.
