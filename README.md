@@ -33,25 +33,32 @@ that mends it on a scratch run is in the flow since commit d109bd3 (see below).
 The top was rebuilt from its floorplan with the slice's routed views, the strip's M5 grid as the
 slice's, its own clock trunk to each slice clock gate and delay cells as port buffers where the
 slice pins are hold-bound (record *Top, strip grid, scan links and the slice clock trunk*). It
-routed globally without overflow at +10.3 ps setup and +5.0 ps hold (both to margin). Its
-detailed route had not ended when these figures were written, so it has no GDS or sign-off run.
+routed with no violation in seven passes and has a final database and a GDS with the slices
+merged (record *Top, first routed database*). A first sign-off run of six checks passed
+placement, equivalence and macros, and failed grid (fill cells of the port-buffer band on the
+wrong supply, mended in the flow since), electrical (an unbuffered `scan_mode` net and 286 ports
+without a buffer) and slack (hold at FF on scan inputs passing into the slices and in `iso`;
+setup is met in `func` and `iso` at every corner). The whole run of the top had not ended when
+these figures were written.
+
+![rsm_top routed](runs/pictures/rsm_top_routed.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +3.1 ps routed (sign-off); top +10.3 ps at global route (repaired to a 10 ps margin) | Slice, third routed run with global route margins (f8e3398); Top, strip grid, scan links and the slice clock trunk (2fa4128) |
-| Hold at FF | >= 0 | slice +5.0 ps routed (sign-off); top +5.0 ps at global route (5 ps margin) | as above |
+| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +3.1 ps routed (sign-off); top met in `func` and `iso` routed (sign-off), **-259 ps** in `shift` (rst_n into the reset synchronizer) | Slice, third routed run with global route margins (f8e3398); Top, first routed database (2fa4128) |
+| Hold at FF | >= 0 | slice +5.0 ps routed (sign-off); top **-16.9 ps** in `func` (55 endpoints, scan inputs into the slices), **-39.7 ps** in `iso` (sign-off) | as above |
 | Slice utilization | 56% | 55.9% routed | `scripts/check_floorplan.tcl` on the routed slice (f8e3398) |
-| Top channels | 10 um at most | 5.292 um between slices, 5.130 um to the strip | `scripts/check_channels.tcl` on the top after its tree (2fa4128) |
-| SLVT share | 35% at most at each level | slice 10.8% routed, top 5.0% after its tree | `scripts/check_slvt.tcl` (f8e3398; 2fa4128) |
+| Top channels | 10 um at most | 5.292 um between slices, 5.130 um to the strip | `scripts/check_channels.tcl` on the routed top (2fa4128) |
+| SLVT share | 35% at most at each level | slice 10.8% routed, top 5.1% routed | `scripts/check_slvt.tcl` (f8e3398; 2fa4128) |
 | Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.261% VDD, 0.263% VSS (sign-off); top not measured by sign-off, PSM estimate on the placed top: VDD_RT 1.22%, VDD_AON **2.97%**, VSS **2.70%** | sign-off of the slice (f8e3398); estimate (e345ab5) |
 | Power on the workload's peak | none set | slice 33.1 mW (sign-off) | f8e3398 |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
 | Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` (ca567fb) |
-| Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the synthesized top: 291 output bits a slice into clamps, 148 traversal bits a slice through port buffers only | `make clamp-check` (222fccc) |
+| Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the routed top's final netlist | `scripts/check_clamps.tcl` (2fa4128) |
 | Four-state power-cycle simulation | no unknown always-on output | passes (POWER-CYCLE PASS) | `make power-cycle` (cad0be6) |
-| Scan shift through every chain | a pattern through each chain | slice final netlist: 4 chains of 1,826 flops pass; the top is not routed | `scripts/scan_shift.sh` on the routed slice (f8e3398) |
+| Scan shift through every chain | a pattern through each chain | passes on both final netlists: 4 chains of 1,826 flops in the slice, and the top's 3 chains (8,658 flops) with the slices' | `scripts/scan_shift.sh` (f8e3398; 2fa4128) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage (f8e3398) |
-| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,967 routed; top 43,135 after its tree | f8e3398; 2fa4128 |
+| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,967 routed; top 44,256 routed | f8e3398; 2fa4128 |
 
 The IR maps are in `runs/pictures`: the slice's VDD and VSS from sign-off, red at the slice's
 3.36 mV limit, and PSM estimates of the placed top's VDD_AON and VDD_RT (`*_estimate.png`),
@@ -71,11 +78,9 @@ checks is seen to fail on a bad input (`make check-cases`, specification section
 
 Open, each listed in `signoff/pending` where a sign-off check measures it:
 
-* The top's detailed route, GDS and sign-off run in every mode, its port-buffer and IR runs, the
-  flat timing across both levels and the top's scan shift. The top reached detailed routing with
-  the faults of its earlier attempts fixed (band stacks, strip grid, scan links, slice clock
-  trunk); its route was in its second pass (15,154 violations after the first) when these
-  figures were written.
+* The top's whole sign-off run, its misses (grid mended in the flow, not rebuilt; electrical;
+  hold in `func` and `iso`; `shift` setup on rst_n), its IR and power, and flat timing across
+  both levels. The top was built with the views of the slice's second routed run.
 * The top's clock window at the slice pins is narrow: on placement parasitics the far slices keep
   about 2 ps of FF hold on the request entries, and the near slices 1 to 3 ps of setup into
   `trv_req0_valid` before repair.
