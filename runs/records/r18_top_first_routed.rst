@@ -82,9 +82,11 @@ Setup passes in ``func`` and ``iso`` at every corner.
 * Port buffers. The placement step puts a BUFx2 at every port, and 286 ports of APB, AXI and
   test have none on the final database. Timing repair may remove buffers (its unbuffer move),
   which is the likely cause, but this was not traced.
-* Hold. The ``func`` misses at FF are the scan inputs that pass through the top to the slices'
-  scan inputs, and ``iso`` adds more. The request entries into the slices meet hold in every
-  mode, so the slice clock trunk and the delay-cell port buffers hold on the routed top.
+* Hold. Of the ten worst ``func`` misses at FF, the worst is a scan input that passes through
+  the top to ``u_slice0/scan_in[1]`` (-16.9 ps), and four are traversal inputs of ``u_slice3``
+  (``trv_rsp0_ready`` -11.3 ps, request entries about -10.5 ps), one of the far slices. The
+  slice clock window is therefore still too narrow at FF after routing. ``iso`` adds more
+  misses. Only the ten worst paths of each mode and corner were read.
 * The ``shift`` setup miss runs from ``rst_n`` into the clock-domain reset synchronizer's first
   stage, which the ``shift`` constraints time at the test clock.
 

@@ -37,7 +37,7 @@ routed with no violation in seven passes and has a final database and a GDS with
 merged (record *Top, first routed database*). A first sign-off run of six checks passed
 placement, equivalence and macros, and failed grid (fill cells of the port-buffer band on the
 wrong supply, mended in the flow since), electrical (an unbuffered `scan_mode` net and 286 ports
-without a buffer) and slack (hold at FF on scan inputs passing into the slices and in `iso`;
+without a buffer) and slack (hold at FF on scan inputs and traversal inputs of one far slice, and in `iso`;
 setup is met in `func` and `iso` at every corner). The whole run of the top had not ended when
 these figures were written.
 
@@ -81,9 +81,9 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
 * The top's whole sign-off run, its misses (grid mended in the flow, not rebuilt; electrical;
   hold in `func` and `iso`; `shift` setup on rst_n), its IR and power, and flat timing across
   both levels. The top was built with the views of the slice's second routed run.
-* The top's clock window at the slice pins is narrow: on placement parasitics the far slices keep
-  about 2 ps of FF hold on the request entries, and the near slices 1 to 3 ps of setup into
-  `trv_req0_valid` before repair.
+* The top's clock window at the slice pins is too narrow at FF: on the routed top, traversal
+  inputs of `u_slice3` (a far slice) miss hold by about 10 ps, while the near slices need the
+  late clock for setup into `trv_req0_valid`.
 * The slice's RTL match (sign-off `rtl`): flops of a widened memory and of read registers lost
   their RTL names in synthesis. The synthesis change that pairs them all, shown on a scratch run,
   is in the flow since commit d109bd3, after the routed runs above, so both levels are
