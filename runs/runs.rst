@@ -191,13 +191,13 @@ of each run is in ``runs/records``, under the title given here.
      - not run
      - not recorded
    * - Top, strip grid, scan links and the slice clock trunk: branch a gate (2fa4128)
-     - top, global route; detailed route running
+     - top, global route
      - 43,135 after the tree
      - +10.3 (global route, to a 10 ps margin)
      - not read
      - +5.0 (margin 5)
      - 0
-     - 15,154 after the first pass
+     - see the next row
      - not recorded
    * - Slice, third routed run with global route margins (f8e3398)
      - slice, routed, GDS, sign-off (OPEN: rtl)
@@ -208,3 +208,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 0
      - 6,689.0 cells (55.9%)
+   * - Top, first routed database (2fa4128)
+     - top, routed, GDS, six sign-off checks
+     - 44,256
+     - +2.2 (ECO); sign-off met in func and iso, -259 in shift
+     - 0 (func)
+     - -16.9 (func, FF, sign-off); -9.5 after the ECO
+     - 0
+     - 0
+     - 6,798.1 cells
