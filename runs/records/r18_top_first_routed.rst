@@ -93,3 +93,28 @@ Setup passes in ``func`` and ``iso`` at every corner.
 The top's own checks on the final database pass: channels 5.292 and 5.130 µm, SLVT 5.1%, 44,256
 standard cells, all 8,658 flops on their chains, the clamp check on the final netlist, and the
 scan shift simulation through the top's final netlist with the slices' (260 s).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rsm_top.toml -j 10 -D slice_views=build/slice_views_r15`` was started on
+the same database. When this record was last written, 25 checks had ended:
+
+.. code-block:: text
+
+   PASS  size, placement, structure, design, equiv, crossings, parasitics, corners, macros,
+         bench, gatesim, power, coverage, exceptions, constrained, sdc
+   FAIL  grid, electrical, slack, lvs, clocks (as above, and below)
+   OPEN  routing      fail shorts: 1 shorts: VDD_AON to VDD_RT on M1 at 1.188 1.350 um
+   OPEN  ir           fail drop/VSS: 2.674 % (at most 1.92), 18.7 mV at u_refill_unit.gen_macro[3].u_sram.u_macro
+                      error drop/VDD_AON: VDD_AON is not in one piece; see the check grid
+   FAIL  lvs          fail shorts: 1 shorts: VDD_AON to VDD_RT
+                      fail opens: VDD_AON (FILLER_0_2/VDD on M1 at 1.782 1.350 um does not reach port VDD_AON)
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.16786 ns (at most 0.05555); 547 of 615 port registers over
+                      fail slew/func/TT: 130.47 ps (at most 60); 6 of 8674 pins over
+
+The routing short, the LVS short and open and the missing VDD_AON analysis all come from the
+band's fill cells on VDD_AON (see Grid). The VSS drop agrees with the PSM estimate on the placed
+top (2.70%) and is worst at a register file. The gate-level simulation passed on the final
+netlist, and the workload's power was measured (the figures are in the run's report). DRC,
+``rtl`` and mutants were still running.
