@@ -34,12 +34,14 @@ The top was rebuilt from its floorplan with the slice's routed views, the strip'
 slice's, its own clock trunk to each slice clock gate and delay cells as port buffers where the
 slice pins are hold-bound (record *Top, strip grid, scan links and the slice clock trunk*). It
 routed with no violation in seven passes and has a final database and a GDS with the slices
-merged (record *Top, first routed database*). A first sign-off run of six checks passed
-placement, equivalence and macros, and failed grid (fill cells of the port-buffer band on the
-wrong supply, mended in the flow since), electrical (an unbuffered `scan_mode` net and 286 ports
-without a buffer) and slack (hold at FF on scan inputs and traversal inputs of one far slice, and in `iso`;
-setup is met in `func` and `iso` at every corner). The whole run of the top had not ended when
-these figures were written.
+merged (record *Top, first routed database*). Its whole sign-off run had passed 16 checks when
+these figures were written (equivalence, gate-level simulation, bench, coverage, power, macros,
+crossings and the timing constraints among them), with DRC, `rtl` and mutants still running. It
+failed grid, routing and LVS (fill cells of the port-buffer band on the wrong supply, mended in
+the flow since), electrical (an unbuffered `scan_mode` net and 286 ports without a buffer),
+slack (hold at FF on scan inputs and traversal inputs of one far slice, and in `iso`; setup is
+met in `func` and `iso` at every corner), clocks (port-register skew) and IR (VSS 2.67% against
+1.92%).
 
 ![rsm_top routed](runs/pictures/rsm_top_routed.png)
 
@@ -50,7 +52,7 @@ these figures were written.
 | Slice utilization | 56% | 55.9% routed | `scripts/check_floorplan.tcl` on the routed slice (f8e3398) |
 | Top channels | 10 um at most | 5.292 um between slices, 5.130 um to the strip | `scripts/check_channels.tcl` on the routed top (2fa4128) |
 | SLVT share | 35% at most at each level | slice 10.8% routed, top 5.1% routed | `scripts/check_slvt.tcl` (f8e3398; 2fa4128) |
-| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.261% VDD, 0.263% VSS (sign-off); top not measured by sign-off, PSM estimate on the placed top: VDD_RT 1.22%, VDD_AON **2.97%**, VSS **2.70%** | sign-off of the slice (f8e3398); estimate (e345ab5) |
+| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.261% VDD, 0.263% VSS (sign-off); top VSS **2.67%** and VDD_RT within the limit (sign-off), VDD_AON not analysed (cut by the band's fill cells), PSM estimate on the placed top VDD_AON **2.97%** | sign-off (f8e3398; 2fa4128); estimate (e345ab5) |
 | Power on the workload's peak | none set | slice 33.1 mW (sign-off) | f8e3398 |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
 | Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` (ca567fb) |
@@ -78,9 +80,10 @@ checks is seen to fail on a bad input (`make check-cases`, specification section
 
 Open, each listed in `signoff/pending` where a sign-off check measures it:
 
-* The top's whole sign-off run, its misses (grid mended in the flow, not rebuilt; electrical;
-  hold in `func` and `iso`; `shift` setup on rst_n), its IR and power, and flat timing across
-  both levels. The top was built with the views of the slice's second routed run.
+* The top's sign-off misses: grid, routing and LVS (mended in the flow, not rebuilt),
+  electrical, hold in `func` and `iso`, `shift` setup on rst_n, port-register clock skew, and
+  IR; DRC, `rtl` and mutants of its whole run had not ended. Flat timing across both levels has
+  not been run. The top was built with the views of the slice's second routed run.
 * The top's clock window at the slice pins is too narrow at FF: on the routed top, traversal
   inputs of `u_slice3` (a far slice) miss hold by about 10 ps, while the near slices need the
   late clock for setup into `trv_req0_valid`.
