@@ -116,7 +116,6 @@ the same database. When this record was last written, 25 checks had ended:
 The routing short, the LVS short and open and the missing VDD_AON analysis all come from the
 band's fill cells on VDD_AON (see Grid). On the copy with those cells moved to VDD_RT, the routing
 check found no short (its only miss was the pending row with nothing under it). Later, ``rtl``
-passed, 6 of 6 items. The VSS drop agrees with the PSM estimate on the placed
+passed (6 of 6 items) and mutants passed (2 of 2); DRC was still running when the record was last written. The VSS drop agrees with the PSM estimate on the placed
 top (2.70%) and is worst at a register file. The gate-level simulation passed on the final
-netlist, and the workload's power was measured (the figures are in the run's report). DRC,
-``rtl`` and mutants were still running.
+netlist, and the workload's power was measured.

@@ -34,9 +34,9 @@ The top was rebuilt from its floorplan with the slice's routed views, the strip'
 slice's, its own clock trunk to each slice clock gate and delay cells as port buffers where the
 slice pins are hold-bound (record *Top, strip grid, scan links and the slice clock trunk*). It
 routed with no violation in seven passes and has a final database and a GDS with the slices
-merged (record *Top, first routed database*). Its whole sign-off run had passed 17 checks when
-these figures were written (equivalence, `rtl`, gate-level simulation, bench, coverage, power,
-macros, crossings and the timing constraints among them), with DRC and mutants still running. It
+merged (record *Top, first routed database*). Its whole sign-off run had passed 18 checks when
+these figures were written (equivalence, `rtl`, gate-level simulation, bench, coverage, mutants,
+power, macros, crossings and the timing constraints among them), with DRC still running. It
 failed grid, routing and LVS (fill cells of the port-buffer band on the wrong supply, mended in
 the flow since), electrical (an unbuffered `scan_mode` net and 286 ports without a buffer),
 slack (hold at FF on scan inputs and traversal inputs of one far slice, and in `iso`; setup is
@@ -82,7 +82,7 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
 
 * The top's sign-off misses: grid, routing and LVS (mended in the flow, not rebuilt),
   electrical, hold in `func` and `iso`, `shift` setup on rst_n, port-register clock skew, and
-  IR; DRC and mutants of its whole run had not ended. Flat timing across both levels has
+  IR; the DRC check of its whole run had not ended. Flat timing across both levels has
   not been run. The top was built with the views of the slice's second routed run.
 * The top's clock window at the slice pins is too narrow at FF: on the routed top, traversal
   inputs of `u_slice3` (a far slice) miss hold by about 10 ps, while the near slices need the
