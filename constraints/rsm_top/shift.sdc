@@ -89,3 +89,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # pwr_off_req goes straight from its pin into a clk synchronizer, so its bound is its 5 ns budget plus one clk period.
 set_max_delay 6111 -ignore_clock_latency -from [get_ports pwr_off_req]
+# The test-mode bypass takes rst_n around the clk reset synchronizer, so in shift it reaches the pclk
+# synchronizer of the clk reset through the whole clk reset tree. It is one bit into a two-flop
+# synchronizer and is held through the shift, so it gets a quarter of the shift period, as the scan ports do.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]

@@ -2,11 +2,28 @@
 
 # Buffer the always-on ports
 # The traversal ports already have their VDD_RT buffer and dont_touch nets, which buffer_ports leaves alone.
+set block [ord::get_db_block]
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# Keep the port buffers
+# Timing-driven placement removes every buffer right after this step, and the first routed top
+# had lost 286 port buffers that way, leaving scan_mode unbuffered at a 931 ps slew.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Port buffers kept from buffer removal: $kept"
 
 # Check the traversal ports
 set extra 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
   if {![string match trv* [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[$iterm getInst] getGroup] eq "NULL"} { incr extra }
