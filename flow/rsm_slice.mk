@@ -40,7 +40,7 @@ SLICE_PLACE_INPUTS = $(SLICE_SETTINGS) flow/rsm_slice/pins.tcl flow/rsm_slice/gl
 SLICE_CTS_INPUTS = flow/rsm_slice/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl
 SLICE_ROUTE_INPUTS = flow/rsm_slice/route.mk flow/rsm_slice/grt_pre.tcl
-SLICE_FINAL_INPUTS = flow/rsm_slice/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl
+SLICE_FINAL_INPUTS = flow/rsm_slice/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl flow/common/power_vias.tcl
 
 # Run a stage when the content of its inputs has changed
 # $(1) stage, $(2) inputs, $(3) hash of the stage before, $(4) output, $(5) ORFS targets

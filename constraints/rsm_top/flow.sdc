@@ -15,3 +15,9 @@ unset_case_analysis [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_max_delay 5000 -from [get_ports scan_en]
+
+# Scan inputs into the slices
+# Sign-off's iso mode measures inputs from a mean clock arrival up to 40 ps earlier than func,
+# because the slices' link registers are gated off there, and the routed top missed hold at
+# u_slice0/scan_in[1] by 53 ps in iso. The flow holds the clk scan inputs 50 ps longer.
+set_input_delay {*}[at_mean_arrival clk] -min -50 [get_ports -regexp {scan_in\[([0-9]|1[0-7])\]}]

@@ -187,5 +187,8 @@ close $file
 if {[env_var_exists_and_non_empty ECO_SUPPLY_TCL]} {
   source $::env(ECO_SUPPLY_TCL)
 }
+
+# Grow the M4 pads of the macro power vias
+source [file join [file dirname [info script]] power_vias.tcl]
 odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
 puts "ECO: swaps written to 6_1_fill.odb"

@@ -1,15 +1,16 @@
 # rsm_top settings from the clock tree on
 
 # Clock tree
-# The register files leave the tree before it is built and join it beside the clock gates after,
-# each through a buffer of its own. The slice clock gates get a trunk of their own from the port,
-# which reaches the slices ahead of the top's registers by about their insertion delay. The tree
-# builder is told to ignore that delay, because with it the first run inserted 3,000 delay
-# buffers and delayed the top's registers by 8.7 ns. Timing repair runs in the post-tree hook.
-export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
+# The register files and the slice clock gates leave the tree before it is built. The register
+# files join it beside the clock gates after, each through a buffer of its own, and the slice
+# clock gates get a trunk of their own from the port, which reaches the slices ahead of the top's
+# registers by about their insertion delay. The builder balances the top's own clock gates by
+# their subtrees' delay, which the first routed top lacked (gated registers 160 ps behind the
+# ungated ones). Timing repair runs in the post-tree hook.
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 
 # Hold margin after the tree
