@@ -217,3 +217,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 0
      - 6,798.1 cells
+   * - Top, whole sign-off run on the ECO database (2fa4128)
+     - top, routed, GDS, whole sign-off (FAIL)
+     - 44,256
+     - +2.2 (sign-off, func); met in every mode
+     - 0
+     - -52.9 (iso, SS); -16.9 (func, FF)
+     - 0
+     - 198 (M4.W.3, in the slices)
+     - 6,798.1 cells
