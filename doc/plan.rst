@@ -611,6 +611,11 @@ grid has rails and straps from M1 to M8, with its VDD and VSS pins on M8. The to
 the whole block and M7 and M8 over the strip. Bumps stand on a 50 µm array, VDD_RT and VSS in a
 checkerboard over the slices and VDD_AON and VSS over the strip.
 
+The SRAM banks and the register files bring their supplies on M4 pins 0.096 µm tall, and the grid
+reaches them through M4 to M5 vias. The ECO stage grows the M4 pad of each such via to 0.120 µm,
+because the rule deck rejects an M4 shape whose height is an even multiple of the 0.024 µm
+minimum width (M4.W.3).
+
 
 Sizes and margins
 =================
@@ -902,11 +907,14 @@ The ``clk`` tree of the top starts at the north centre and balances the register
 The four slice clock gates are taken off that tree and fed from the port through a trunk of their
 own, so that each slice's ``clk`` pin is reached ahead of the top's registers by about the
 slice's own insertion delay, and the registers on both sides of the boundary are clocked together
-(design review, R14). The tree builder is run without the slices' insertion delay, because with it
-the top's registers were delayed by thousands of buffers (run record *Top, clock tree with the
-slices' insertion delay*). The registers behind a clock gate are reached up to 160 ps after the
-free ones of the same unit, which costs about 750 hold buffers. The insertion delays of both
-levels are measured after clock tree synthesis and kept in the project's run records.
+(design review, R14). The slice clock gates leave the tree before it is built, so the tree builder
+never reads the slices' insertion delay, which had delayed the top's registers by thousands of
+buffers (run record *Top, clock tree with the slices' insertion delay*). It then balances the
+top's own clock gates by the delay of their subtrees. Built with no insertion delay at all, the
+first routed top reached the registers behind a clock gate up to 160 ps after the free ones, and
+its port registers sat up to 168 ps from the mean arrival that the port budgets count from. The
+insertion delays of both levels are measured after clock tree synthesis and kept in the
+project's run records.
 
 The boundary is budgeted at zero skew, with 20 ps left for what the timing model does not
 capture. The hold margin of a boundary path at FF is then about 35 ps of clock to output plus
