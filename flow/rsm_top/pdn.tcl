@@ -37,8 +37,84 @@ set_voltage_domain -name PD_RT -region RT_GRID -power VDD_RT -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 2.7
+set m5_pitch 5.4
+set m5_offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 5.4
+
+# Feed the rows between back-to-back register files
+# Those rows are narrower than the M5 pitch. pdngen's channel repair gave them straps 24 nm wide,
+# which take no stack to M8, and their cells dropped 7 mV more than their neighbours. A net whose
+# pattern strap covers less than 0.1 um of the rows gets a strap of its own there, placed 0.144 um
+# from the pattern's straps, because pdngen drops a strap set 0.072 um from one of the other net.
+proc gap_straps {first last core_x0 pitch offset} {
+  # List the pattern's straps around the rows
+  set pattern {}
+  set k0 [expr {int(floor(($first - $core_x0 - $offset) / $pitch))}]
+  for {set k [expr {$k0 - 1}]} {$k <= $k0 + 1} {incr k} {
+    set centre [expr {$core_x0 + $offset + $pitch * $k}]
+    lappend pattern [list [expr {$centre - 0.108}] VSS] [list [expr {$centre + 0.18}] VDD_AON]
+  }
+
+  # Find the nets that the pattern misses
+  set needed {}
+  foreach net {VSS VDD_AON} {
+    set covered 0
+    foreach strap $pattern {
+      lassign $strap left owner
+      if {$owner eq $net && min($left + 0.216, $last) - max($left, $first) >= 0.1} { set covered 1 }
+    }
+    if {!$covered} { lappend needed $net }
+  }
+  if {$needed eq {}} { return {} }
+
+  # Place them nearest the middle of the rows
+  set middle [expr {($first + $last) / 2}]
+  set best {}
+  set best_distance 1e9
+  foreach order [list $needed [lreverse $needed]] {
+    set width [expr {0.36 * [llength $order] - 0.144}]
+    for {set x [expr {$first - $width}]} {$x <= $last} {set x [expr {$x + 0.024}]} {
+      set fits 1
+      for {set i 0} {$i < [llength $order]} {incr i} {
+        set left [expr {$x + 0.36 * $i}]
+        if {min($left + 0.216, $last) - max($left, $first) < 0.07} { set fits 0 }
+        foreach strap $pattern {
+          set other [lindex $strap 0]
+          if {$left < $other + 0.36 && $other < $left + 0.36} { set fits 0 }
+        }
+      }
+      set distance [expr {abs($x + $width / 2 - $middle)}]
+      if {$fits && $distance < $best_distance} {
+        set best [list $x $order]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 941 "no M5 strap fits the rows from [format %.3f $first] to [format %.3f $last] um"
+  }
+  return $best
+}
+
+set regfiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  set box [$inst getBBox]
+  lappend regfiles [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+set regfiles [lsort -real -index 0 $regfiles]
+foreach left [lrange $regfiles 0 end-1] right [lrange $regfiles 1 end] {
+  set first [expr {[lindex $left 1] + $::env(MACRO_ROWS_HALO_X)}]
+  set last [expr {[lindex $right 0] - $::env(MACRO_ROWS_HALO_X)}]
+  if {$last - $first > 1.0} continue
+  set straps [gap_straps $first $last $core_x0 $m5_pitch $m5_offset]
+  if {$straps eq {}} continue
+  lassign $straps x nets
+  puts "M5 between register files at [format %.3f $x] um: $nets"
+  add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.144 -pitch $m5_pitch -number_of_straps 1 \
+    -offset [expr {$x + 0.108 - $core_x0}] -nets $nets
+}
 
 # Spread VDD_AON along the strip on M8
 # The strip's VDD_AON bumps stand 100 um apart, so M8 carries the current east and west of each.
@@ -74,8 +150,13 @@ define_pdn_grid -name slices -macro -cells rsm_slice -voltage_domains PD_RT -gri
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 # Register files
-# Their M4 rails meet short M5 straps of their own, which climb to the strip's M8.
-define_pdn_grid -name regfiles -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid regfiles -layers {M4 M5}
-add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
+# Their M4 rails meet M5 straps of their own every 1.08 um, which climb to the strip's M8. The
+# straps are 0.312 um wide for a third column of cuts, and the stacks keep two rows of cuts, so
+# the M6 tracks over the macros stay open for the crossing. The halo is 2 um on the pin edge and
+# none on the back edge, where the strip's M5 passes between two macros 4.6 um apart.
+foreach {grid orient halo} {regfiles_r0 R0 {2.0 2.0 0.0 2.0} regfiles_my MY {0.0 2.0 2.0 2.0}} {
+  define_pdn_grid -name $grid -macro -cells fakeregfile_64x64 -orient $orient -voltage_domains CORE -halo $halo
+  add_pdn_stripe -grid $grid -layer M5 -width 0.312 -spacing 0.072 -pitch 1.08 -offset 0.5
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
+}
