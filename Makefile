@@ -165,6 +165,8 @@ check-cases:
 	$(call bad_case,flat_timing_no_spef,missing input,$(call case_flat,$(CASES)/flat) --top-spef $(CASES)/flat/absent.spef)
 	$(call bad_case,flat_timing_unclocked,no setup path is timed,$(call case_flat,$(CASES)/flat_unclocked) \
 	  --top-spef $(CASES)/flat_unclocked/rsm_top.spef)
+	$(call bad_case,flat_timing_unannotated,loaded drivers have no parasitics,env FLAT_UNANNOTATED_LIMIT=0 \
+	  $(call case_flat,$(CASES)/flat) --top-spef $(CASES)/flat/rsm_top.spef)
 	$(call bad_case,ir_map_no_voltage,has no voltage column,python3 scripts/ir_map.py tests/cases/ir_no_voltage.csv \
 	  --out $(CASES)/ir_map.png)
 	$(call bad_case,ir_map_bad_line,line 3 can.t be read,python3 scripts/ir_map.py tests/cases/ir_bad_line.csv \

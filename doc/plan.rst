@@ -1060,6 +1060,10 @@ from the rebuilt slice after its clock tree and from the placed top.
      - exit 1, "missing input"
    * -
      -
+     - the same design with its SPEF, allowed no loaded driver without parasitics
+     - exit 1, "43 loaded drivers have no parasitics"
+   * -
+     -
      - the same design with no clock
      - exit 1, "no setup path is timed, so the constraints clock nothing"
    * - ``ir_map.py``

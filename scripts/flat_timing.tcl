@@ -136,23 +136,59 @@ read_parasitics
 progress "parasitics read again"
 
 # Count drivers without parasitics
+# A driver with no load (a clock tree's dummy load, an unused input port) has no parasitics, so
+# only loaded drivers count.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
   stop "no parasitic annotation report"
 }
-set unannotated_list [lrange [split [string trim $annotation] "\n"] 0 20]
-progress "$unannotated drivers without parasitics"
-foreach line $unannotated_list {
-  puts "flat-timing:   $line"
+set loaded {}
+set listing 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if { [string match "Found * unannotated drivers*" $name] } {
+    set listing 1
+    continue
+  }
+  if { [string match "Found *" $name] } {
+    set listing 0
+  }
+  if { !$listing || $name == "" } {
+    continue
+  }
+  if { [get_pins -quiet $name] != "" } {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif { [get_ports -quiet $name] != "" } {
+    set net [get_nets -quiet $name]
+  } else {
+    stop "unannotated driver $name is neither a pin nor a port"
+  }
+  if { $net == "" } {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $loads] + [llength $ports] > 0 } {
+    lappend loaded $name
+  }
+}
+progress "$unannotated drivers without parasitics, [llength $loaded] of them with loads"
+foreach name [lrange $loaded 0 20] {
+  puts "flat-timing:   $name"
 }
 
 # Stop where a SPEF missed its level
-# Ports and buffers without loads have no parasitics, so only a count beyond a few hundred
-# shows a SPEF that was written for another netlist or read at the wrong path.
-if { $unannotated > 200 } {
-  stop "$unannotated drivers have no parasitics"
+# A few loaded drivers can lack parasitics, for example nets the extractor saw as one with their
+# driver, but a count beyond a few hundred shows a SPEF that was written for another netlist or
+# read at the wrong path.
+set limit 200
+if { [info exists ::env(FLAT_UNANNOTATED_LIMIT)] } {
+  set limit $::env(FLAT_UNANNOTATED_LIMIT)
+}
+if { [llength $loaded] > $limit } {
+  stop "[llength $loaded] loaded drivers have no parasitics"
 }
 
 # Report the whole design
