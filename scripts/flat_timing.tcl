@@ -215,6 +215,14 @@ foreach side {max min} check {setup hold} {
 
 progress "whole design timed"
 
+# Write the worst paths beside the table
+set paths_file "[file rootname $result_file].paths"
+if { $result_file ne "/dev/null" } {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $paths_file
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $paths_file
+  report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 >> $paths_file
+}
+
 # Leaf pins on the net of a pin, across the hierarchy
 proc net_leaf_pins { pin } {
   set pins {}

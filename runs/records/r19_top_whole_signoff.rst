@@ -78,3 +78,28 @@ Causes
 * IR. The drop is worst at the register files, as in the PSM estimate on the placed top.
 
 The fixes are in the next record. None of them is in this database.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` read the top's final netlist and its sign-off SPEF for each corner,
+with the netlist and SPEF of the slice's second routed run in all four slices (the views this
+top was built with). Its first run stopped on 3,398 drivers without parasitics, all of them
+drivers without a load (clock-tree dummy loads and unused input ports), so the script now counts
+only loaded drivers (7b94c0f), of which there were none. Whole-design figures:
+
+====== ====== ============== ==============================================
+Mode   Corner Setup WNS (ps) Hold WNS (ps)
+====== ====== ============== ==============================================
+func   slow   -36.9          +5.8
+func   fast   +110.2         -13.8 (into ``u_slice0``'s refill response pins)
+iso    slow   -34.4          +7.4
+iso    fast   +112.9         -16.7 (into ``u_slice3``'s traversal inputs)
+shift  slow   +567.9         -148.3
+shift  fast   +803.6         -106.2
+====== ====== ============== ==============================================
+
+In ``shift`` the worst hold paths end on the D pins of the slices' request registers
+(``u_slice3/u_accept.lane1[*]``, -137 ps at SS), which the scan enable deselects in that mode
+but which the flat run still times. The ``func`` setup paths at SS were not read. Flat timing
+is not a sign-off figure and stays open.
