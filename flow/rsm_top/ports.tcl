@@ -11,15 +11,23 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Keep the port buffers
 # Timing-driven placement removes every buffer right after this step, and the first routed top
-# had lost 286 port buffers that way, leaving scan_mode unbuffered at a 931 ps slew.
+# had lost 286 port buffers that way, leaving scan_mode unbuffered at a 931 ps slew. The nets
+# between the ports and their new buffers are marked dont_touch, which buffer removal respects.
+# A dont_touch buffer would stop placement's own repair, which buffers ahead of its input.
 set kept 0
 foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr kept
+  if {[dict exists $existing [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      $net setDoNotTouch 1
+      incr kept
+    }
   }
 }
-puts "Port buffers kept from buffer removal: $kept"
+puts "Port nets kept from buffer removal: $kept"
 
 # Check the traversal ports
 set extra 0
