@@ -1,8 +1,8 @@
 # rsm_slice timing model
 
 # Clock
-# The clock port has no driving cell here, because write_timing_model would add the driver's
-# delay to every arc of the model. The top drives the slice clock through its own tree.
+# No port has a driving cell here, because write_timing_model would add the driver's delay to
+# the model's arcs, and the top drives every slice pin through cells of its own.
 create_clock -name clk -period 1111 [get_ports clk]
 
 # Test inputs
@@ -10,9 +10,8 @@ create_clock -name clk -period 1111 [get_ports clk]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Port loads and drivers
+# Port loads
 set_load 3 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {trv_* cfg_* spill_* fill_* rst_n scan_*}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
