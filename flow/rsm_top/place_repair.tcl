@@ -5,8 +5,10 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Repair setup
-# Hold waits for the clock tree, and the helper keeps the clamps' pins unswapped and uncloned.
-repair_timing_helper -setup
+# Hold waits for the clock tree. The flow drops SKIP_PIN_SWAP and SKIP_GATE_CLONING in the
+# placement stage, so the options are given here. A pin swap on a clamp connects its other input
+# to the held slice net, and repair then stops with ODB-0373.
+repair_timing_helper -setup -skip_pin_swap -skip_gate_cloning
 report_tns
 report_wns
 
