@@ -925,9 +925,14 @@ early clocking the same paths would miss hold by about 55 ps.
 The trunk has a buffer at the port and, for each gate, a driver at the middle of the strip's
 south edge, a repeater halfway and a buffer beside the gate. The two outer gates, about 250 um
 from the port, take no buffer beside them, which makes up for their longer wire. The gates are
-ICGx3. Each slice's ``clk`` pin must be reached inside a narrow window: earlier, setup into
-``trv_req0_valid`` fails, and later, hold into the request entries, which are registered at the
-slice pins, fails. At SS the window is about 240 to 295 ps after the port. It is narrower at FF,
+ICGx3. Once the trunk is built, it is timed against the tree at SS. Each slice's ``clk`` pin must
+be reached earlier than the mean arrival of the link registers that face the slice by the slice's
+insertion delay, taken as the midpoint of the earliest and latest clock tree path of its slow
+model. The tree that balances the top's clock gates reaches the link registers 480 to 520 ps
+after the port at SS, about 70 ps later than the bare trunk reaches the slices' registers, so
+BUFx4 delay buffers (about 25 ps each at SS) are added beside each gate until the pin is within
+15 ps of its target. Earlier than that, setup into ``trv_req0_valid`` fails, and later, hold into
+the request entries, which are registered at the slice pins, fails. The window is narrower at FF,
 where wire delay is a larger share of the trunk, so a traversal input that misses the hold margin
 and has more than 150 ps of setup slack takes a delay cell (HB4xp67) as its port buffer. The
 traversal nets themselves are never buffered (see *Port budgets at the top*).

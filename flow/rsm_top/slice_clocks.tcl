@@ -61,10 +61,8 @@ foreach entry $gates {
 # One branch a gate: a driver at the middle, a repeater halfway and a buffer beside the gate
 # A single buffer at the middle drove all four branches. Its far ends saw 334 ps slew, the outer
 # slices' pins were reached only 44 ps ahead of the top's registers, and traversal inputs, whose
-# nets stay untouched, missed hold at the slice pins by up to 116 ps. A slice's pin must be reached
-# between about 240 and 295 ps at SS: earlier fails setup into trv_req0_valid, later fails hold
-# into the request entries. A branch to a gate more than 200 um from the port takes no buffer
-# beside the gate, which makes up for its longer wire.
+# nets stay untouched, missed hold at the slice pins by up to 116 ps. A branch to a gate more than
+# 200 um from the port takes no buffer beside the gate, which makes up for its longer wire.
 foreach entry $gates {
   lassign $entry slice_name gate
   set name [string map {u_ {}} $slice_name]
@@ -101,14 +99,75 @@ foreach entry $gates {
   puts [format "Clock gate %s of %s fed from the slice trunk, %.0f um from the port" [$gate getName] $slice_name $distance]
 }
 
-# Slow the port buffers of hold-bound slice inputs
-# The request entries are registered at the slice pins, about 120 ps (FF) behind the slice's clk
-# pin, while trv_req0_valid runs deep into the slice. No trunk delay meets both, so a traversal
-# input short of the hold margin, with setup to spare, takes a delay cell as its port buffer.
+# Time the trunk
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Read the slice's insertion delay from its slow model
+# The model's clock tree path arcs give the earliest and latest register behind the clk pin, and
+# the slice's boundary registers are taken at their midpoint.
+set model [open $::env(SLICE_SLOW_LIB)]
+set text [read $model]
+close $model
+set insertion {}
+foreach kind {min max} {
+  if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\\w+\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value] } {
+    utl::error FLW 951 "no $kind clock tree path in $::env(SLICE_SLOW_LIB)"
+  }
+  lappend insertion $value
+}
+set insertion [expr { ([lindex $insertion 0] + [lindex $insertion 1]) / 2.0 }]
+puts [format "Slice insertion delay at SS: %.1f ps" $insertion]
+
+# Delay each slice's clock to its link registers
+# The slice's boundary registers must be clocked with the top's link registers that face them,
+# so its clk pin is reached earlier than their mean arrival by the insertion delay. The tree
+# builder put the top's registers 480 to 520 ps behind the port (SS), later than the fixed trunk
+# reaches the slices, so buffers beside each gate make up the difference. Arrivals are those of
+# the slow corner.
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set link_total [dict create]
+set link_count [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  if { [regexp {^gen_slice\[([0-9])\]\.u_link\.} [get_full_name $pin] -> index] } {
+    dict incr link_count $index
+    dict set link_total $index [expr { [dict get [dict merge [dict create $index 0.0] $link_total] $index] + \
+      [get_property $pin arrival_max_rise] }]
+  }
+}
+foreach entry $gates {
+  lassign $entry slice_name gate
+  set index [string index $slice_name end]
+  if { ![dict exists $link_count $index] } {
+    utl::error FLW 952 "no link registers found for $slice_name"
+  }
+  set total [dict get $link_total $index]
+  set count [dict get $link_count $index]
+  set target [expr { $total / $count - $insertion }]
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  set added 0
+  while { 1 } {
+    set arrival [get_property [get_pins $slice_name/clk] arrival_max_rise]
+    if { $target - $arrival < 15.0 || $added == 12 } {
+      break
+    }
+    incr added
+    set net [trunk_buffer $block $delay_master "clkbuf_slice_[string map {u_ {}} $slice_name]_delay$added" $x $y [$clock_pin getNet]]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+  }
+  puts [format "Slice %s: link registers %.1f ps, clk pin %.1f ps, target %.1f ps, %d delay buffers" \
+    $slice_name [expr { $total / $count }] $arrival $target $added]
+}
+
+# Slow the port buffers of hold-bound slice inputs
+# The request entries are registered at the slice pins, about 120 ps (FF) behind the slice's clk
+# pin, while trv_req0_valid runs deep into the slice. No trunk delay meets both, so a traversal
+# input short of the hold margin, with setup to spare, takes a delay cell as its port buffer.
 set slowed 0
 foreach slice [get_cells -filter "ref_name == rsm_slice"] {
   foreach pin [get_pins -of_objects $slice -filter "direction == input"] {
