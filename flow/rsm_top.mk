@@ -43,7 +43,7 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/common/scan_stitch.tcl flow/common/scan_
   global_place.tcl clamps_place.tcl place_repair.tcl reconnect.tcl supplies.tcl)
 TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl \
-  $(addprefix flow/rsm_top/,cts_pre.tcl cts_post.tcl slice_clocks.tcl reconnect.tcl supplies.tcl)
+  $(addprefix flow/rsm_top/,cts_pre.tcl cts_post.tcl slice_clocks.tcl port_clocks.tcl reconnect.tcl supplies.tcl)
 TOP_ROUTE_INPUTS = flow/rsm_top/route.mk flow/rsm_top/grt_pre.tcl
 TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl flow/rsm_top/fill_supplies.tcl \
   flow/common/power_vias.tcl $(TOP_SLICE_GDS)

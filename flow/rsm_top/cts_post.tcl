@@ -17,5 +17,12 @@ puts "Clamps released to the legalizer: $released"
 # Hang the register files on the tree and repair timing
 source [file join [file dirname [info script]] .. common cts_post.tcl]
 
+# Bring the port registers near their mean arrival
+# The scan chains' ends count as port registers, and the chains are reordered in the step above,
+# so this comes after it and timing is repaired again.
+source [file join [file dirname [info script]] port_clocks.tcl]
+repair_timing_helper
+detailed_placement
+
 # Connect the tree's buffers and the repair cells to their supplies
 source [file join [file dirname [info script]] reconnect.tcl]
