@@ -937,6 +937,14 @@ where wire delay is a larger share of the trunk, so a traversal input that misse
 and has more than 150 ps of setup slack takes a delay cell (HB4xp67) as its port buffer. The
 traversal nets themselves are never buffered (see *Port budgets at the top*).
 
+Port budgets count from the mean clock arrival at the registers on port paths, and each of
+those registers must lie within 5% of the period (55.6 ps) of that mean at every corner. The
+tree builder clusters sinks by place, so a few port registers end on a leaf far from its parent.
+After the scan chains are reordered, which settles their end registers, every port register
+more than 35 ps from the mean moves to a leaf within 40 um behind the same clock gate whose
+registers are clocked nearest the mean. An early register with no such leaf takes BUFx2 delay
+buffers on its clock pin instead. Timing is then repaired again.
+
 ``pclk`` enters at the west edge and reaches only the APB registers, the handshake and their
 synchronizers.
 
