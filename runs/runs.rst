@@ -226,3 +226,39 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 198 (M4.W.3, in the slices)
      - 6,798.1 cells
+   * - Top, trial to global route with the fixed trunk (58a4417, slice clock-tree-stage views)
+     - top, global route
+     - not counted
+     - -47.8 (global route)
+     - not recorded
+     - -14.2 (global route)
+     - 0
+     - not run
+     - not recorded
+   * - Top, trial with the timed slice trunk (f452829, same views)
+     - top, global route
+     - not counted
+     - +10.2 (global route, 10 ps margin)
+     - 0
+     - +0.2 (global route, 5 ps margin)
+     - 0
+     - not run
+     - not recorded
+   * - Top, trial with the port register step (4df5151, same views)
+     - top, global route
+     - not counted
+     - +10.2 (global route, 10 ps margin)
+     - 0
+     - -21.6 (global route)
+     - 0
+     - not run
+     - not recorded
+   * - Slice, rebuilt from the synthesis that keeps memory words (c713bae)
+     - slice, routed, GDS, whole sign-off (FAIL: drc)
+     - 45,842
+     - +2.4 (sign-off; -7.1 before the ECO)
+     - 0
+     - +3.2
+     - 0
+     - 2 (M4.AUX.3, in 36 of 169 windows)
+     - 6,649.6 cells (55.5%)

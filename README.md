@@ -22,39 +22,44 @@ ca567fb: a later RTL change needs a reason from a report, a review or a failing 
 since, for the gate-level simulation from random starts, makes the slice reset follow the
 synchronized rst_n at once.
 
-The slice's last complete run (record *Slice, third routed run with global route margins*,
-settings of f8e3398) routed with no violation and passed every sign-off check but `rtl`. The
-synthesis change that mends `rtl` (d109bd3) needs a new synthesis, and the slice is being rebuilt
-from it.
+The slice's last complete run is its rebuild from the synthesis that keeps memory words and read
+registers (record *Slice, rebuilt from the synthesis that keeps memory words and read registers*,
+settings of c713bae): routed with no violation, and a whole sign-off run that passed 27 checks,
+`rtl` among them for the first time, and failed `drc` on two M4.AUX.3 markers at one grown
+bank power via pad. The miss is listed in `signoff/pending` with its cause.
 
 The top's last complete run is its first routed database (settings of 2fa4128), taken through
 the ECO stage again with the port-buffer band's fill cells on VDD_RT and through the whole
 sign-off command (record *Top, whole sign-off run on the ECO database*): **SIGNOFF FAIL**, 20
 checks passed, and electrical, slack, clocks, IR, DRC, levels and record missed, each listed in
-`signoff/pending` with its figure and cause. The fixes found from that run (port buffers kept
-through placement, a tree that balances the top's own clock gates, longer hold on the scan
-inputs, grown power-via pads and a denser strip grid) are in the flow since commits a874015,
-f846152 and 2f082ba (record *Top, clock balance, port buffers, power vias and the strip grid*),
-and the top is being rebuilt with them.
+`signoff/pending` with its figure and cause. The fixes found from that run are in the flow:
+port nets kept through placement (58a4417), no pin swaps in placement repair (160ff14), a tree
+that balances the top's own clock gates (f846152), a slice clock trunk timed against the link
+registers (f452829), a step that brings the port registers near their mean clock arrival
+(4df5151), grown power via pads (c713bae) and a denser strip grid (2f082ba). Trial builds to
+global route on views of the rebuilt slice's clock tree stage (record *Top, trial build to
+global route*) met setup with no overflow and put every port register within 36.8 ps of the
+mean (limit 55.6 ps), with hold at -21.6 ps on a few AXI port registers still open. The top is
+being rebuilt to GDS on the routed slice's views.
 
 ![rsm_top routed](runs/pictures/rsm_top_routed.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +3.1 ps; top +2.2 ps in `func`, met in `iso` and `shift` | Slice, third routed run (f8e3398); Top, whole sign-off run (2fa4128) |
-| Hold at FF | >= 0 | slice +5.0 ps; top **-16.9 ps** in `func` (scan input and far-slice traversal inputs), **-52.9 ps** (SS) and **-39.7 ps** (FF) in `iso` | as above |
-| Slice utilization | 56% | 55.9% routed | `scripts/check_floorplan.tcl` (f8e3398) |
+| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +2.4 ps; top +2.2 ps in `func`, met in `iso` and `shift` | Slice, rebuilt (c713bae); Top, whole sign-off run (2fa4128) |
+| Hold at FF | >= 0 | slice +3.2 ps; top **-16.9 ps** in `func` (scan input and far-slice traversal inputs), **-52.9 ps** (SS) and **-39.7 ps** (FF) in `iso` | as above |
+| Slice utilization | 56% | 55.5% routed | `scripts/check_floorplan.tcl` (c713bae) |
 | Top channels | 10 um at most | 5.292 um between slices, 5.130 um to the strip | `scripts/check_channels.tcl` (2fa4128) |
-| SLVT share | 35% at most at each level | slice 10.8%, top 5.1% | `scripts/check_slvt.tcl` (f8e3398; 2fa4128) |
-| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.261% VDD, 0.263% VSS; top **VDD_AON 2.997%**, **VSS 2.674%**, VDD_RT within its limit; PSM estimate with the grid of 2f082ba: VDD_AON 1.82%, VSS 1.61% (estimate) | sign-off (f8e3398; 2fa4128); estimate on the placed top |
-| Power on the workload's peak | none set | slice 33.1 mW, top 64.3 mW | sign-off (f8e3398; 2fa4128) |
+| SLVT share | 35% at most at each level | slice 11.2%, top 5.1% | `scripts/check_slvt.tcl` (c713bae; 2fa4128) |
+| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.245% VDD, 0.255% VSS; top **VDD_AON 2.997%**, **VSS 2.674%**, VDD_RT within its limit; PSM estimate with the grid of 2f082ba: VDD_AON 1.82%, VSS 1.61% (estimate) | sign-off (c713bae; 2fa4128); estimate on the placed top |
+| Power on the workload's peak | none set | slice 33.3 mW, top 64.3 mW | sign-off (c713bae; 2fa4128) |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
 | Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` (ca567fb) |
 | Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the routed top's final netlist | `scripts/check_clamps.tcl` (2fa4128) |
 | Four-state power-cycle simulation | no unknown always-on output | passes (POWER-CYCLE PASS) | `make power-cycle` (cad0be6) |
 | Scan shift through every chain | a pattern through each chain | passes on both final netlists: 4 chains of 1,826 flops in the slice, the top's 3 chains (8,658 flops) with the slices' | `scripts/scan_shift.sh` (f8e3398; 2fa4128) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage |
-| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,967 routed; top 44,256 routed | f8e3398; 2fa4128 |
+| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,842 routed; top 44,256 routed | c713bae; 2fa4128 |
 
 The IR maps in `runs/pictures` come from sign-off: the slice's VDD and VSS, red at its 3.36 mV
 limit, and the top's VDD_AON, VDD_RT and VSS, red at its 13.44 mV limit. The PSM estimates
@@ -78,7 +83,11 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
   port-register clock skew, IR on VDD_AON and VSS, 198 DRC markers (M4.W.3) at the slices' bank
   power vias, levels (the slice views it was built with have no passing run) and record. Their
   fixes are in the flow and not yet through a routed top.
-* The slice's `rtl` check needs the slice rebuilt from the synthesis of d109bd3.
+* The slice's `drc`: two M4.AUX.3 markers where a grown bank power via pad meets the bank's
+  supply pin (the pad growth that mends M4.W.3 at the top).
+* Three surviving mutants in the slice (replay queue free-entry logic, refill stage's
+  `staged_applied`), above the mutant check's bar but without a test that catches them.
+* Hold at global route on a few AXI port registers of the trial top (-21.6 ps).
 * Flat timing across both levels has not given a result on a routed top yet.
 * The design is larger than planned: about 46,000 cells per slice and 44,000 in the top, against
   the plan's 24,000 and 15,000.
