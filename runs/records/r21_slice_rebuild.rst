@@ -91,3 +91,12 @@ drc                              2 markers (M4.AUX.3)           pass (0.096 um p
 The project's own checks on the final database passed: floorplan (55.5% of the core less macros
 and halos, 61.3% with macros), SLVT (5,116 of 45,842 cells), and the scan check (7,279 of 7,279
 flops on four chains).
+The scan shift simulation on the final netlist pushed its pattern through all four chains:
+
+.. code-block:: text
+
+   scan-shift: 7279 of 7279 scan flops on chains
+   scan-shift: bench result: all 4 chains match
+   SCAN-SHIFT PASS
+
+The picture in ``runs/pictures/rsm_slice_routed.png`` is of this database.

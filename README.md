@@ -9,7 +9,7 @@ files, and holds the APB registers, the power sequencer and the isolation clamps
 
 ![rsm_slice routed](runs/pictures/rsm_slice_routed.png)
 
-The picture shows one stack slice after routing (run at commit f8e3398): the four SRAM banks on
+The picture shows one stack slice after routing (run at commit c713bae): the four SRAM banks on
 its west and east edges with their pins facing the logic, the traversal pins along the south
 edge and the pins to the spill engine along the north edge. The top after its clock tree is in
 `runs/pictures/rsm_top_cts.png` (commit dd29796).
@@ -57,7 +57,7 @@ being rebuilt to GDS on the routed slice's views.
 | Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` (ca567fb) |
 | Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the routed top's final netlist | `scripts/check_clamps.tcl` (2fa4128) |
 | Four-state power-cycle simulation | no unknown always-on output | passes (POWER-CYCLE PASS) | `make power-cycle` (cad0be6) |
-| Scan shift through every chain | a pattern through each chain | passes on both final netlists: 4 chains of 1,826 flops in the slice, the top's 3 chains (8,658 flops) with the slices' | `scripts/scan_shift.sh` (f8e3398; 2fa4128) |
+| Scan shift through every chain | a pattern through each chain | passes on both final netlists: 4 chains of 1,820, 1,820, 1,820 and 1,819 flops in the slice (c713bae); the top's 3 chains (8,658 flops) with the slices' (2fa4128) | `scripts/scan_shift.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage |
 | Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,842 routed; top 44,256 routed | c713bae; 2fa4128 |
 
