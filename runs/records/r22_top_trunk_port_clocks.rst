@@ -130,3 +130,26 @@ or a tighter window in the step.
 
 Not run in these trials: detailed routing, the ECO, IR and any sign-off check. The top is built
 again, to GDS, on the views of the routed slice.
+
+On the routed slice's views
+---------------------------
+
+The top's own build on the views of the rebuilt, routed slice (record *Slice, rebuilt from the
+synthesis that keeps memory words and read registers*) was started at 4df5151 and reached its
+tree stage in this session. The routed slice's insertion delay is larger than the trial views'
+(261 ps at SS against 193 ps), so the targets moved earlier, and the two outer slices, whose
+branches are 203 and 245 um long, are now reached about 40 ps late, which delay buffers cannot
+mend:
+
+.. code-block:: text
+
+   Slice u_slice0: link registers 482.1 ps, clk pin 262.0 ps, target 221.2 ps, 0 delay buffers
+   Slice u_slice1: link registers 490.3 ps, clk pin 227.3 ps, target 229.4 ps, 0 delay buffers
+   Slice u_slice2: link registers 482.0 ps, clk pin 225.8 ps, target 221.1 ps, 0 delay buffers
+   Slice u_slice3: link registers 477.7 ps, clk pin 259.0 ps, target 216.8 ps, 0 delay buffers
+   Port registers on clk: 620, mean 512.0 ps, 103 moved to nearer leaves, 2 delayed, 0 left, largest offset now 59.2 ps (SS)
+
+The tree stage still ended with setup met (+0.1 ps) and hold at its 5 ps margin, after 60 hold
+buffers. The trunk needs a faster path to the outer gates, so that every branch starts early and
+the trim delays the inner ones, and the port register step left one register 59.2 ps from the
+mean, since each move loads its new leaf. Neither is mended yet.

@@ -87,7 +87,9 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
   supply pin (the pad growth that mends M4.W.3 at the top).
 * Three surviving mutants in the slice (replay queue free-entry logic, refill stage's
   `staged_applied`), above the mutant check's bar but without a test that catches them.
-* Hold at global route on a few AXI port registers of the trial top (-21.6 ps).
+* Hold at global route on a few AXI port registers of the trial top (-21.6 ps), and, on the
+  routed slice's views, the slice trunk reaching the two outer slices about 40 ps later than their
+  link registers ask for (record *Top, trial build to global route*).
 * Flat timing across both levels has not given a result on a routed top yet.
 * The design is larger than planned: about 46,000 cells per slice and 44,000 in the top, against
   the plan's 24,000 and 15,000.
