@@ -262,3 +262,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 2 (M4.AUX.3, in 36 of 169 windows)
      - 6,649.6 cells (55.5%)
+   * - Top, build on the routed slice's views (4df5151)
+     - top, global route
+     - not counted
+     - -13.0 (global route, 3 clock gate enables)
+     - -18.3
+     - -11.0 (global route)
+     - 0
+     - not run
+     - not recorded

@@ -150,6 +150,18 @@ mend:
    Port registers on clk: 620, mean 512.0 ps, 103 moved to nearer leaves, 2 delayed, 0 left, largest offset now 59.2 ps (SS)
 
 The tree stage still ended with setup met (+0.1 ps) and hold at its 5 ps margin, after 60 hold
-buffers. The trunk needs a faster path to the outer gates, so that every branch starts early and
-the trim delays the inner ones, and the port register step left one register 59.2 ps from the
-mean, since each move loads its new leaf. Neither is mended yet.
+buffers. Global route then ended with no overflow (M4 34.45%, M6 22.19%), and repair left
+setup at -13.0 ps on three clock gate enables and hold at -11.0 ps (TNS -63.6 ps) into
+``u_spill_arbiter.stage_data``:
+
+.. code-block:: text
+
+   final |  44 | 257 | 29 | 0 | 0 | +0.0% | -12.960 | -31545.9 | -18.3 | 3 | _50527_/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   final |   1 |  56 |  0 | +0.1% | -11.023 | -63.595 | u_spill_arbiter.stage_data[190]$_DFFE_PP_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The trunk needs a faster path to the outer gates, so that every branch starts early and the
+trim delays the inner ones, and the port register step left one register 59.2 ps from the mean,
+since each move loads its new leaf. Neither is mended yet, and the routes below global route
+were not judged: detailed routing of this build had only started when this record was written.
