@@ -136,7 +136,7 @@ On the routed slice's views
 
 The top's own build on the views of the rebuilt, routed slice (record *Slice, rebuilt from the
 synthesis that keeps memory words and read registers*) was started at 4df5151 and reached its
-tree stage in this session. The routed slice's insertion delay is larger than the trial views'
+tree stage and global route before this record was written. The routed slice's insertion delay is larger than the trial views'
 (261 ps at SS against 193 ps), so the targets moved earlier, and the two outer slices, whose
 branches are 203 and 245 um long, are now reached about 40 ps late, which delay buffers cannot
 mend:
