@@ -34,7 +34,7 @@ SLICE_RTL = $(sort $(wildcard rtl/slice/*.sv)) rtl/common/rsm_sram_256x64.sv
 SLICE_SETTINGS = flow/rsm_slice/config.mk constraints/rsm_slice/flow.sdc constraints/rsm_slice/func.sdc
 SLICE_SYNTH_INPUTS = $(SLICE_RTL) $(SLICE_SETTINGS) flow/common/synth.tcl
 SLICE_FLOORPLAN_INPUTS = $(SLICE_SETTINGS) flow/common/scan_swap.tcl flow/rsm_slice/macros.tcl \
-  flow/rsm_slice/pdn.tcl
+  flow/rsm_slice/pdn.tcl flow/common/macro_pin_covers.tcl
 SLICE_PLACE_INPUTS = $(SLICE_SETTINGS) flow/rsm_slice/pins.tcl flow/rsm_slice/global_place.tcl \
   flow/common/scan_stitch.tcl flow/common/scan_order.tcl flow/rsm_slice/place_repair.tcl
 SLICE_CTS_INPUTS = flow/rsm_slice/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \

@@ -38,7 +38,7 @@ TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SETTINGS = flow/rsm_top/config.mk flow/rsm_top.mk constraints/rsm_top/flow.sdc constraints/rsm_top/func.sdc
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SETTINGS) flow/common/synth.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) flow/common/scan_swap.tcl scripts/bump_map.tcl $(addprefix flow/rsm_top/,outline.tcl \
-  floorplan.tcl macros.tcl tapcell.tcl pdn.tcl pdn_post.tcl supplies.tcl)
+  floorplan.tcl macros.tcl tapcell.tcl pdn.tcl pdn_post.tcl supplies.tcl) flow/common/macro_pin_covers.tcl
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/common/scan_stitch.tcl flow/common/scan_order.tcl $(addprefix flow/rsm_top/,ports.tcl \
   global_place.tcl clamps_place.tcl place_repair.tcl reconnect.tcl supplies.tcl)
 TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \

@@ -40,15 +40,18 @@ export SCAN_ENABLE_PORT = scan_en
 
 # Floorplan
 # After the tree and repair the slice has about 6,760 um2 of standard cells. At 56% that needs
-# 12,070 um2, and the four banks with their halos inside the core take 3,444 um2 more.
-export DIE_AREA = 0 0 126.468 126.9
-export CORE_AREA = 1.08 1.08 125.388 125.82
+# 12,070 um2, and the four banks with their halos inside the core take 3,444 um2 more. The core
+# is 136.944 x 113.4 um (2,536 sites by 420 rows, 12,085 um2 free), wider than tall, so that four
+# slices in a row with the strip above make a block of about 3:1.
+export DIE_AREA = 0 0 139.104 115.56
+export CORE_AREA = 1.08 1.08 138.024 114.48
 export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_FLOW)/macro_pin_covers.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW)/pins.tcl

@@ -41,3 +41,6 @@ odb::dbRegion_destroy $region
 
 # Check the supplies
 check_supplies
+
+# Cover the register files' supply pins
+source [file join [file dirname [info script]] .. common macro_pin_covers.tcl]
