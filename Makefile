@@ -132,7 +132,7 @@ endef
 check-cases:
 	rm -rf $(CASES)
 	mkdir -p $(CASES)
-	for case in bank_turned utilization_high slvt_high chain_cut no_cells; do \
+	for case in bank_turned outline_square utilization_high slvt_high chain_cut no_cells; do \
 	  CASE=$$case CASE_OUT=$(CASES)/$$case.odb openroad -threads 1 -exit -no_init -db $(CASES_SLICE_ODB) \
 	    tests/cases/odb_case.tcl > $(CASES)/$$case.odb.log 2>&1 || exit 1; \
 	done
@@ -145,6 +145,7 @@ check-cases:
 	python3 tests/cases/flat_timing_case.py $(CASES)/flat_unclocked --period 0
 	tests/cases/summary_folder.sh $(CASES)/summary
 	$(call bad_case,floorplan_bank_turned,FAIL .* is R0. not MY,$(CASE_OPENROAD) $(CASES)/bank_turned.odb scripts/check_floorplan.tcl)
+	$(call bad_case,floorplan_aspect,FAIL block aspect,$(CASE_OPENROAD) $(CASES)/outline_square.odb scripts/check_floorplan.tcl)
 	$(call bad_case,floorplan_utilization,FAIL utilization,$(CASE_OPENROAD) $(CASES)/utilization_high.odb scripts/check_floorplan.tcl)
 	$(call bad_case,slvt,FAIL SLVT share above the limit,$(CASE_OPENROAD) $(CASES)/slvt_high.odb scripts/check_slvt.tcl)
 	$(call bad_case,channels,FAIL channel between,$(CASE_OPENROAD) $(CASES)/channel_wide.odb scripts/check_channels.tcl)

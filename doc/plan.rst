@@ -501,8 +501,10 @@ State           ``iso_en`` slice reset   slice clocks
 ``ON``          0          released      running
 =============== ========== ============= ==============
 
-* With the request at 1, from ``RESET_RUN`` or ``ON``: assert ``iso_en``, then the slice reset,
-  keep the slice clocks running for 8 more cycles, stop them and enter ``OFF``.
+* With the request at 1, from ``RESET_RUN`` or ``ON``: assert ``iso_en`` and the slice reset on
+  the same ``clk`` edge, keep the slice clocks running for 8 more cycles, stop them and enter
+  ``OFF``. The clamps close at once, while the slice flops reset only at the next edge, so the
+  slice outputs are already clamped when they change.
 * With the request at 0, from ``OFF`` or ``RESET_RUN``: start the slice clocks with the reset
   held for 16 cycles, release the reset, then release ``iso_en`` and enter ``ON``.
 
@@ -614,7 +616,10 @@ checkerboard over the slices and VDD_AON and VSS over the strip.
 The SRAM banks and the register files bring their supplies on M4 pins 0.096 µm tall, and the grid
 reaches them through M4 to M5 vias. The ECO stage grows the M4 pad of each such via to 0.120 µm,
 because the rule deck rejects an M4 shape whose height is an even multiple of the 0.024 µm
-minimum width (M4.W.3).
+minimum width (M4.W.3). A grown pad alone would step out of its pin, which the deck rejects as a
+bend (M4.AUX.3, two markers on the last square slice), so the grid stage also covers each of these
+pins over its whole length with an M4 shape 0.120 µm tall, and pin, cover and pads merge into one
+rectangle.
 
 
 Sizes and margins
@@ -683,9 +688,24 @@ four banks with halos, ``A_macro``     3,444 µm²
 standard cells after the tree, trial   6,659 µm² (48 slots, second replay read port)
 allowance for routing repair           about 1.5%, so ``A_std`` = 6,760 µm²
 core, ``A_core``                       ``A_std / 0.56 + A_macro`` = 15,515 µm²
-core as built                          124.308 x 124.74 µm
-die as built                           126.468 x 126.9 µm (1.08 µm margin)
+core as built                          136.944 x 113.4 µm = 15,529 µm² (2,536 sites, 420 rows)
+die as built                           139.104 x 115.56 µm = 16,075 µm² (1.08 µm margin)
 ====================================== ===================================================
+
+The core's shape is set by the block's aspect, not by the slice. The block is four slices wide
+and one slice plus a fixed 76.41 µm high (margins, band, channel and the 64.8 µm strip), so with
+a die of width ``W`` and height ``H``
+
+.. math::
+
+   4W + 18.1 = 3\,(H + 76.41), \qquad W H \approx 16{,}075\ \mu m^2
+   \;\Rightarrow\; H \approx 115.4\ \mu m, \quad W \approx 139.3\ \mu m
+
+where 18.1 µm is the three channels and the side margins. ``W`` is rounded to the 0.432 µm
+slice step and ``H`` to whole rows. The square slice of the first three routed runs (126.468 x
+126.9 µm) gave a block of 2.58:1 at the same area (design review, R18). The wider north and
+south edges also give the 572 engine pins and the 426 traversal pins more room, and the banks
+keep their places on the west and east edges.
 
 The first outline (123.228 x 123.66 µm) was sized from the first scan netlist (5,257 µm² at 64
 slots) with 20% for growth. The slice then grew by the second replay read port (+2.9 points at
@@ -757,9 +777,8 @@ open), so it overflowed by about 430 wires. Each micrometre of strip adds about 
 
 The strip is 64.8 µm high, 240 rows of 0.27 µm. The macros are centred in it, which leaves about
 18 µm below them for the clamps, the input entries and the slice clock gates and about 18 µm
-above them for the AXI logic, each including a 2 µm halo. The outline is then about 524 x 203 µm,
-2.6:1 rather than the 3:1 of the specification, because the strip is sized by the wires that
-run along it.
+above them for the AXI logic, each including a 2 µm halo. With the slice shaped for it (Slice
+area above), the block is 574.56 x 191.97 µm, 3.0:1.
 
 The channels are 5.184 µm between slices and 5.13 µm between the slice row and the strip,
 against a limit of 10 µm. The slice pitch is rounded up to the 0.432 µm grid so that the
@@ -773,21 +792,29 @@ Outline
 The top's outline follows from the slice's LEF by a fixed rule. The width is rounded up to the
 0.432 µm grid. The first column is the scratch slice of the early top placement (run record
 *Top, AXI inputs and the read-after-write compare*), the second the slice of the first routed
-run with the 49.68 µm strip, and the third the slice as now built, with the strip sized above.
+run with the 49.68 µm strip, the third the square slice with the 64.8 µm strip, and the last
+the slice as now built.
 
-========== ============================================= =========== =========== ===========
-Dimension  Rule                                          Scratch     First route Now
-========== ============================================= =========== =========== ===========
-width      ``2 x 1.296 + 3 x pitch + W_slice``           438.048 µm  511.056 µm  524.448 µm
-height     ``1.08 + 2.16 + 2.16 + H_slice + channel +    171.45 µm   184.95 µm   203.31 µm
+========== ============================================= =========== =========== =========== ===========
+Dimension  Rule                                          Scratch     First route Square      Now
+========== ============================================= =========== =========== =========== ===========
+width      ``2 x 1.296 + 3 x pitch + W_slice``           438.048 µm  511.056 µm  524.448 µm  574.56 µm
+height     ``1.08 + 2.16 + 2.16 + H_slice + channel +    171.45 µm   184.95 µm   203.31 µm   191.97 µm
            H_strip + 1.08``
-aspect                                                   2.55:1      2.76:1      2.58:1
-========== ============================================= =========== =========== ===========
+area                                                                             106,626 µm² 110,298 µm²
+aspect                                                   2.55:1      2.76:1      2.58:1      2.99:1
+========== ============================================= =========== =========== =========== ===========
 
-Each is short of the 3:1 in the requirements, because the slice came out nearly square and the
-strip is sized by its wires. The slice pitch (131.76 µm) is not a multiple of the 100 µm bump
-period, so the bump pattern differs between slices. Slice IR drop is analysed at the worst of its
-four bump offsets (design review, R13).
+The first three are short of the 3:1 in the requirements, because the slice was nearly square.
+The outline goals are 16,200 µm² for the slice and 111,000 µm² for the top, and the floorplan
+check holds the block's aspect between 2.8:1 and 3.2:1. The slice pitch (144.288 µm) is not a
+multiple of the 100 µm bump period, so the bump pattern differs between slices. Slice IR drop is
+analysed at the worst of its four bump offsets (design review, R13).
+
+The bump columns are centred on the die. The rows are placed as near the centre as they can be
+while every pad stays at least 2.5 µm off the strip's south edge, because a pad across it would
+join VDD_RT and VDD_AON. On this outline the rows are at y = 13.59, 63.59, 113.59 and 163.59 µm,
+and the last is the strip's row.
 
 IR drop
 -------
@@ -824,14 +851,16 @@ Ports                         Clock     Delay, max / min        Modes
 ``trv*``                      ``clk``   450 / 0 ps              ``func``, ``iso``
 ``m_axi_*``                   ``clk``   610 / 0 ps              ``func``, ``iso``
 ``apb_*``, ``pwr_*``          ``pclk``  5 / 0 ns                all
-``scan_*``                    chain     5 / 0 ns                ``shift``
-``scan_out[17:0]``            ``clk``   450 / 0 ps              ``func``, ``iso``
-``scan_out[18]``              ``pclk``  5 / 0 ns                ``func``, ``iso``
+``scan_in[17:0]``             ``clk``   250 / 0 ps              ``func``, ``iso``
+``scan_in[18]``               ``pclk``  2.5 / 0 ns              ``func``, ``iso``
+``scan_*``                    chain     2.5 / 0 ns              ``shift``
 ``rst_n``, ``presetn``        none      asynchronous            all
 ============================= ========= ======================= ===============================
 
-The scan outputs carry the last flop of their chain in ``func`` and ``iso`` as well, so they get
-an ordinary output delay there instead of an exception. A traversal path inside the block has
+Each scan input gets a quarter of its clock's period. The scan outputs are timed only in
+``shift``. In ``func`` and ``iso`` no flop shifts and nothing outside reads them, so paths to
+them are false there; without that exception the clamps of the east slices would be timed to the
+west edge at 1.111 ns. A traversal path inside the block has
 1,111 - 30 - 450 = 631 ps, an AXI path 471 ps and an APB path 4.97 ns.
 
 Slice partition budgets
@@ -877,10 +906,10 @@ Drive strengths stay at 8 or below, clocks included.
 ==================================== ================================ ============ ==================================
 Interface                            Driver of inputs                 Output load  Reason
 ==================================== ================================ ============ ==================================
-top ``trv*``                         ``BUFx2_ASAP7_75t_R``            3 fF         pipeline flop beside the block
-top ``m_axi_*``                      ``BUFx4_ASAP7_75t_R``            10 fF        wire across the core to the L1
-top ``apb_*``, ``pwr_*``             ``BUFx2_ASAP7_75t_R``            5 fF         peripheral bus on ``pclk``
-top ``scan_*``                       ``BUFx2_ASAP7_75t_R``            5 fF         chip scan routing
+top ``trv*``                         ``BUFx2_ASAP7_75t_R``            4 fF         pipeline flop beside the block
+top ``m_axi_*``                      ``BUFx2_ASAP7_75t_R``            4 fF         first stage of the L1's wire
+top ``apb_*``, ``pwr_*``             ``BUFx2_ASAP7_75t_R``            4 fF         peripheral bus on ``pclk``
+top ``scan_*``                       ``BUFx2_ASAP7_75t_R``            4 fF         chip scan routing
 top ``clk``, ``pclk``                ``BUFx4_ASAP7_75t_R``                         clock roots
 top ``rst_n``, ``presetn``           ``BUFx2_ASAP7_75t_R``
 slice ``trv_*``                      ``BUFx2_ASAP7_75t_R`` (band)     3 fF         port buffer (0.6 fF) and band wire

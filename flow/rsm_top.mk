@@ -130,3 +130,18 @@ top-views: top-final
 	$(call top_stage,model_fast,$(TOP_VIEW_INPUTS),$(TOP_HASHES)/final.sha256,$(TOP_RESULTS)/rsm_top_fast.lib,$(call top_model,fast))
 	$(call top_stage,model_typical,$(TOP_VIEW_INPUTS),$(TOP_HASHES)/final.sha256,$(TOP_RESULTS)/rsm_top_typical.lib,\
 	  $(call top_model,typical))
+
+# Report clock arrivals at the slice pins and the port registers, each mode and corner in a session of its own
+CLOCK_REPORT_ODB ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_REPORT_SPEF ?= $(if $(filter %6_final.odb,$(CLOCK_REPORT_ODB)),$(TOP_FINAL_SPEF))
+CLOCK_REPORTS = $(abspath $(BUILD_DIR))/clock_report
+
+.PHONY: top-clock-report
+top-clock-report:
+	@mkdir -p $(CLOCK_REPORTS)
+	for mode in func iso shift; do for corner in slow fast; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_$${mode}_$${corner} \
+	    CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    > $(CLOCK_REPORTS)/$${mode}_$${corner}.log 2>&1 || { tail -5 $(CLOCK_REPORTS)/$${mode}_$${corner}.log; exit 1; }; \
+	  grep -E '^(Clock arrivals|Top registers|Port registers|Slice)' $(CLOCK_REPORTS)/$${mode}_$${corner}.log; \
+	done; done

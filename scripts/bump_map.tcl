@@ -20,8 +20,9 @@ set ::m9_step 3.125
 set ::m9_phase 0.562
 
 # Lay the bump array over the die
-# The array is centred on the die. Rows over the strip carry VDD_AON and VSS, the rest VDD_RT and
-# VSS, in one checkerboard. A pad that straddles the strip's south edge would join two rails.
+# The columns are centred on the die. The rows sit as near the centre as they can while no pad
+# comes within a point step of the strip's south edge, because a pad across it would join two
+# rails. Rows over the strip carry VDD_AON and VSS, the rest VDD_RT and VSS, in one checkerboard.
 proc bump_array {outline} {
   lassign [dict get $outline die] die_x0 die_y0 die_x1 die_y1
   lassign [dict get $outline strip] strip_bottom strip_top
@@ -29,7 +30,26 @@ proc bump_array {outline} {
   set columns [expr {int(floor(($die_x1 - $die_x0 - $::pad_size) / $::bump_pitch)) + 1}]
   set rows [expr {int(floor(($die_y1 - $die_y0 - $::pad_size) / $::bump_pitch)) + 1}]
   set x0 [expr {round(1000 * (($die_x0 + $die_x1) / 2 - ($columns - 1) * $::bump_pitch / 2)) / 1000.0}]
-  set y0 [expr {round(1000 * (($die_y0 + $die_y1) / 2 - ($rows - 1) * $::bump_pitch / 2)) / 1000.0}]
+  set centred [expr {($die_y0 + $die_y1) / 2 - ($rows - 1) * $::bump_pitch / 2}]
+  set y0 ""
+  set lowest [expr {$die_y0 + $half}]
+  set highest [expr {$die_y1 - $half - ($rows - 1) * $::bump_pitch}]
+  for {set step 0} {$lowest + $step * 0.01 <= $highest + 1e-9} {incr step} {
+    set candidate [expr {round(1000 * ($lowest + $step * 0.01)) / 1000.0}]
+    set clear 1
+    for {set row 0} {$row < $rows} {incr row} {
+      set y [expr {$candidate + $row * $::bump_pitch}]
+      if {$y + $half > $strip_bottom - $::point_step && $y - $half < $strip_bottom + $::point_step} {
+        set clear 0
+      }
+    }
+    if {$clear && ($y0 eq "" || abs($candidate - $centred) < abs($y0 - $centred))} {
+      set y0 $candidate
+    }
+  }
+  if {$y0 eq ""} {
+    error "no bump row offset keeps the pads off the strip edge at $strip_bottom"
+  }
   set bumps {}
   set strip_rows 0
   for {set row 0} {$row < $rows} {incr row} {

@@ -3,6 +3,8 @@
 set halo 2.0
 set utilization_max 56.0
 set utilization_min 44.0
+set aspect_min 2.8
+set aspect_max 3.2
 set signal_layers {M1 M2 M3 M4 M5 M6}
 set config [file join [file dirname [info script]] .. flow rsm_slice config.mk]
 
@@ -106,6 +108,33 @@ puts [format "Utilization: %.1f%% of the core less macros and halos (%.1f um2 fr
 puts [format "Utilization: %.1f%% cells and macros over the core" $total_utilization]
 if { $utilization > $utilization_max || $utilization < $utilization_min } {
   fail [format "utilization %.1f%% outside %.0f to %.0f%%" $utilization $utilization_min $utilization_max]
+}
+
+# Check the block's aspect
+# The block is four slices in a row with the strip above, and its outline follows from the
+# slice's die and the top's settings as the top's flow computes it.
+set top_config [file join [file dirname [info script]] .. flow rsm_top config.mk]
+set channel [open $top_config]
+set top_settings [read $channel]
+close $channel
+set top_values {}
+foreach name {SLICE_CHANNEL BAND_ROWS STRIP_HEIGHT} {
+  if { [regexp -line "^export $name\\s*=\\s*(\\S+)" $top_settings -> value] } {
+    lappend top_values $value
+  } else {
+    fail "$name is not set in $top_config"
+  }
+}
+if { [llength $top_values] == 3 } {
+  source [file join [file dirname [info script]] .. flow rsm_top outline.tcl]
+  set outline [top_outline [um [$die dx]] [um [$die dy]] {*}$top_values]
+  lassign [dict get $outline die] -> -> block_width block_height
+  set aspect [expr { $block_width / $block_height }]
+  puts [format "Block: %.3f x %.3f um, %.0f um2, aspect %.2f:1" $block_width $block_height \
+    [expr { $block_width * $block_height }] $aspect]
+  if { $aspect < $aspect_min || $aspect > $aspect_max } {
+    fail [format "block aspect %.2f:1 outside %.1f to %.1f" $aspect $aspect_min $aspect_max]
+  }
 }
 
 # Check the banks

@@ -37,6 +37,12 @@ switch $case {
     puts "odb-case: [$west getName] turned to R0"
   }
 
+  outline_square {
+    # Give the slice the square die of the first routed runs, 126.468 x 126.9 um
+    $block setDieArea [odb::new_Rect 0 0 [expr { round(126.468 * $microns) }] [expr { round(126.9 * $microns) }]]
+    puts "odb-case: die set to 126.468 x 126.9 um"
+  }
+
   utilization_high {
     # Add 1,000 um2 of buffers at the core centre, about 8% of the slice's free core
     set master [$db findMaster BUFx24_ASAP7_75t_R]
