@@ -1,0 +1,460 @@
+===========================
+Vinca-RSM Integration Notes
+===========================
+
+You integrate Vinca-RSM as one hard block, ``rsm_top``. It holds four stack slices
+(``u_slice0`` to ``u_slice3``) in a row along its south edge on the switched supply VDD_RT, and
+an always-on strip along its north edge on VDD_AON with the spill engine, the AXI4 master, the
+APB registers, the power sequencer and the isolation clamps. The traversal pipeline connects on
+the south edge, the L1 on the north edge, and APB, the power controller, resets and scan on the
+west edge. The ports and registers are specified in *Vinca-RSM Interface*, and the design in
+*Vinca-RSM Specification*.
+
+The design is not signed off. Its open items stand in ``signoff/pending``, and the README gives
+the targets against the measured results. The slice outline has just changed to 139.104 x
+115.56 µm so that the block comes out at about 3:1. The slice is being rebuilt on that outline,
+and the top has not been routed on it. Every measured figure below therefore comes from a run on
+the earlier outline (slice 126.468 x 126.9 µm, block 524.448 x 203.31 µm) and names that run by
+its record title, or by its row in the runs table. Figures for the new outline are computed from
+the flow's scripts and say so, and any other figure of the new outline is marked as not yet
+measured.
+
+
+Outline and orientation
+=======================
+
+The outline follows from the slice's LEF by the rule in ``flow/rsm_top/outline.tcl``, with the
+channel (5 µm), the port-buffer band (8 rows) and the strip height (64.8 µm) of the top's flow
+settings. The figures below were computed with that script from a slice of 139.104 x 115.56 µm.
+No database has been built on this outline yet.
+
+=============================== =========================================================
+Item                            Current outline (computed)
+=============================== =========================================================
+block die                       574.560 x 191.970 µm, 110,298 µm², aspect 2.99:1
+block core                      (1.080, 1.080) to (573.480, 190.890) µm
+slice die, core                 139.104 x 115.56 µm, core 136.944 x 113.4 µm
+slice origins (R0)              x = 1.296, 145.584, 289.872 and 434.160 µm, y = 5.400 µm
+slice pitch, channels           144.288 µm pitch, 5.184 µm between slices, 5.130 µm to
+                                the strip
+port-buffer band (VDD_RT)       y = 1.080 to 3.240 µm, the whole core width
+strip (VDD_AON)                 y = 126.090 to 190.890 µm
+=============================== =========================================================
+
+The locked outline goals are 16,200 µm² for the slice die and 111,000 µm² for the block die, and
+the computed outline meets both (16,074.9 µm² and 110,298 µm²).
+
+The pins are placed for ``R0``, with the traversal pipeline below the south edge and the L1
+above the north edge. Because the gate direction of the PDK is fixed, only ``R0``, ``MX``,
+``MY`` and ``R180`` are legal placements of the block. ``MY`` reverses the slice order along the
+south edge.
+
+
+Pins
+====
+
+Every signal pin is a 0.024 x 0.192 µm rectangle on the die edge. The positions below were
+computed from ``flow/rsm_top/ports.tcl`` and ``flow/rsm_slice/pins.tcl`` for the current outline.
+They have not yet been seen on a placed top.
+
+======== ================================================== ===== ===== ============ ===============================
+Edge     Ports                                              Count Layer Pitch        Position (µm)
+======== ================================================== ===== ===== ============ ===============================
+south    ``trvS_*`` traversal request and response, in      1,704 M5    0.192 µm     below each slice pin, see the
+         slice order                                                                 table below
+north    ``m_axi_ar*``, ``m_axi_r*`` (west of ``clk``)      328   M5    0.144 µm     x = 239.628 to 286.716
+north    ``clk``                                            1     M5                 x = 287.292, the die centre
+north    ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*`` (east)   362   M5    0.144 µm     x = 287.868 to 339.852
+west     ``pclk``, ``presetn``, ``apb_*``, ``pwr_*``,       126   M4    0.192 µm     y = 189.900 down to 165.900,
+         ``rst_n``, ``scan_mode``, ``scan_en``,                                      in this order, within the
+         ``scan_in*``, ``scan_out*``                                                 strip
+======== ================================================== ===== ===== ============ ===============================
+
+Each traversal pin sits straight below the slice pin that it feeds, and each bit passes one
+buffer in the VDD_RT band and nothing else in the top. Port 0 of a slice is centred on the west
+half of the slice and port 1 on the east half. Within a port the order is ``req_valid``,
+``req_ready``, ``req_op``, ``req_first``, ``req_slot``, ``req_entry0``, ``req_entry1``,
+``rsp_valid``, ``rsp_ready``, ``rsp_slot``, ``rsp_status`` and ``rsp_entry``, with the bits of a
+bus in ascending order from west to east.
+
+======== ========================= =========================
+Slice    Port 0 (µm)               Port 1 (µm)
+======== ========================= =========================
+0        x = 15.708 to 56.412      x = 85.260 to 125.964
+1        x = 159.996 to 200.700    x = 229.548 to 270.252
+2        x = 304.284 to 344.988    x = 373.836 to 414.540
+3        x = 448.572 to 489.276    x = 518.124 to 558.828
+======== ========================= =========================
+
+The block has no AxLOCK, AxCACHE, AxPROT, AxQOS, AxREGION or user signals, so you tie them at
+integration as the L1 needs for normal, non-exclusive accesses. The LEF obstructs M1 to M8 over
+the whole block, leaving only a 0.3 µm strip of the pin layers free along the south and north
+edges, so you connect every pin from outside the block.
+
+
+Supplies and bumps
+==================
+
+============ ======= ============================================================================
+Supply       Level   Use
+============ ======= ============================================================================
+VDD_AON      0.7 V   the strip (domain PD_AON), always on
+VDD_RT       0.7 V   the four slices and the port-buffer band (domain PD_RT), switched by the
+                     chip's power controller outside the block
+VSS          0 V     shared by both domains and joined in metal across the strip edge
+============ ======= ============================================================================
+
+The block has no power switch, no level shifter and no retention. Its supply pins are the M9
+straps: 2.0 µm wide on a 3.125 µm step, supply and VSS alternating, VDD_AON over the strip and
+VDD_RT over the band and the slice row. The slices route signals on M1 to M6 and bring their VDD
+and VSS out on M8, where the top's M9 lands. The top routes signals on M1 to M7 and uses M8 and
+M9 for power. No layer up to M9 is left to the chip over the block, and the bumps land on the M9
+straps through their pads.
+
+Bumps stand on a 50 µm array centred on the die. Rows that lie wholly over the strip carry
+VDD_AON and VSS, rows below it VDD_RT and VSS, in one checkerboard. Each bump lands through a
+20 µm square pad, and the M9 straps are phased to the bump columns, so that every pad covers
+three straps of each of its nets. Your bump grid must therefore land exactly on the block's bump
+positions. The bump map in ``signoff/rsm_top.bumps.toml`` was written by ``make bumps`` for the
+earlier outline:
+
+=============== ======================== ========================================
+Row (y, µm)     Over                     Bumps (columns at x = 12.224 + 50k µm)
+=============== ======================== ========================================
+26.655          slices                   6 VDD_RT, 5 VSS
+76.655          slices                   5 VDD_RT, 6 VSS
+126.655         slices                   6 VDD_RT, 5 VSS
+176.655         strip                    5 VDD_AON, 6 VSS
+=============== ======================== ========================================
+
+That is 44 bumps: 17 VDD_RT, 5 VDD_AON and 22 VSS. The bump map of the current outline is not
+yet written. Centred on the 191.97 µm die, the array would have 12 columns and 4 rows, and its
+third row (y = 120.985 µm) would straddle the strip edge at y = 126.09 µm, which
+``scripts/bump_map.tcl`` rejects. The bump rows of the current outline are therefore still open.
+
+IR drop
+-------
+
+Static IR drop may reach 3% of the supply on each rail at 1.25 times peak power. The slice's
+drop, fed from where the top's M9 crosses its M8 pins, adds to the top's drop from the bumps, so
+the budget is shared out between the levels. Sign-off analyses the peak power and holds each
+level to its share divided by 1.25. VDD_AON is held to the top's share.
+
+======== ==================== =============== =============
+Level    Share at 1.25 x peak Limit at peak   At 0.7 V
+======== ==================== =============== =============
+slice    0.6%                 0.48%           3.36 mV
+top      2.4%                 1.92%           13.44 mV
+total    3.0%                 2.4%            16.8 mV
+======== ==================== =============== =============
+
+The peak is the spill-saturated phase of the testbench run ``workload``, from 1542.1 to
+4875.1 ns. Over it sign-off measured 33.3 mW for a slice (*Slice, rebuilt from the synthesis that
+keeps memory words and read registers*) and 64.3 mW in the top's run (*Top, whole sign-off run
+on the ECO database*). Sign-off takes the SRAM power as an estimate from an abstract model,
+2.0 mW for each ``fakeram_256x64`` (8.0 mW a slice) and 1.5 mW for each ``fakeregfile_64x64``
+(12.0 mW in the top).
+
+The slice figures below come from *Slice, rebuilt from the synthesis that keeps memory words and
+read registers*, at u_slice2's bump offset, which gave the largest drop of the four. The top's
+come from *Top, whole sign-off run on the ECO database*, and the PSM estimate on the placed top
+with the grid of 2f082ba from *Top, clock balance, port buffers, power vias and the strip grid*.
+
+============ ============ ========================== ===========================
+Rail         Level        At peak, earlier outline   PSM estimate (placed top)
+============ ============ ========================== ===========================
+VDD (VDD_RT) slice        0.245%
+VSS          slice        0.255%
+VDD_RT       top          within 1.92%
+VDD_AON      top          **2.997%** (21.0 mV)       1.82%
+VSS          top          **2.674%** (18.7 mV)       1.61%
+============ ============ ========================== ===========================
+
+The top's VDD_AON and VSS drops are open in ``signoff/pending``. The PSM figures spread 30 mW of
+cells by area and take 32 mW a slice and 1.5 mW a register file, and they are not sign-off
+figures. No IR drop has been measured on the current outline at either level.
+
+
+Power domains and sequence
+==========================
+
+The UPF (``upf/rsm.upf``) defines two domains. PD_AON (supply set SS_AON) is the whole top.
+PD_RT (SS_RT) holds ``u_slice0`` to ``u_slice3`` and the traversal port buffers
+``u_trvS_in_buffer`` and ``u_trvS_out_buffer`` in the band.
+
+Every slice output into the top passes a clamp, an ``AND2x2_ASAP7_75t_R`` in the always-on parent
+that forces it to 0 while ``iso_en`` is 1 (1,160 clamps, which the UPF names one by one). The
+PDK has no isolation cells, so the UPF points its isolation strategy at these gates. The traversal
+ports carry no clamp, because their driver and receiver, the traversal pipeline, must be on VDD_RT
+too. While VDD_RT is off the traversal outputs are unknown, and every always-on output stays
+known. The power state table has two states, ``run`` (both rails on) and ``slices_off`` (VDD_RT
+off). The clamp netlist check passes on the routed top's final netlist (*Top, first routed
+database*), and the four-state power-cycle simulation passes (``make power-cycle``, at cad0be6).
+
+The power controller and the sequencer use a four-phase handshake on ``pclk``. The controller
+raises ``pwr_off_req``, waits for ``pwr_off_ack`` and then turns VDD_RT off. To power up, it
+turns VDD_RT on, drops ``pwr_off_req`` once the supply is stable and waits for ``pwr_off_ack`` to
+fall. The ``clk`` part of the sequencer follows the synchronized level of the request, not its
+edges, so if VDD_RT is off when ``rst_n`` is released, ``pwr_off_req`` must already be 1.
+
+The steps below are counted at the sequencer's outputs, from its RTL (``rsm_power_sequencer``).
+Each crossing can take one more cycle of its synchronizer. The totals were computed for ``clk`` at
+900 MHz and ``pclk`` at 100 MHz, from the ``pclk`` edge that changes the request.
+
+=============================== ================================== ==================================
+Step                            Power-off (request rises)          Power-on (request falls)
+=============================== ================================== ==================================
+request into ``clk``            2 cycles                           2 cycles
+next ``clk`` edge               ``iso_en`` and slice reset          slice clocks started, reset held
+                                asserted together
+slice clocks in reset           8 cycles, then stopped             16 cycles, then reset released
+isolation                       closed since the first step        ``iso_en`` released 1 cycle later
+state to ``pclk``               1 ``clk`` and 2 ``pclk`` cycles    1 ``clk`` and 2 ``pclk`` cycles
+acknowledge                     set 1 ``pclk`` cycle later         cleared 1 ``pclk`` cycle later
+total                           4 ``pclk`` cycles                  5 ``pclk`` cycles
+=============================== ================================== ==================================
+
+The clamps close on the edge that asserts ``iso_en``, and the slice flops, which reset
+synchronously, clear on later edges while their clocks still run.
+
+``scan_mode`` forces ``iso_en`` and the slice resets inactive, so scan shifts through the
+clamps. You must therefore run scan with VDD_RT on.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted
+asynchronously and released through a two-flop synchronizer of its own domain. ``rst_n`` is also
+the AXI reset (ARESETn), so you must reset the L1 with it. The bounds on the ports after each
+reset are given in *Vinca-RSM Interface*, section Timing bounds.
+
+============== ==================================================================================
+Reset alone    What it does
+============== ==================================================================================
+``rst_n``      Clears the stacks, the engine, the counters and the AXI state, and invalidates the
+               ``clk`` copy of the configuration. The sequencer resets the slices with their
+               clocks running and then follows the request again. The APB registers, the
+               committed configuration and ``pwr_off_ack`` keep their values, and the copy is
+               reloaded from the committed configuration after the release.
+``presetn``    Returns the APB registers to their reset values, so ``CTRL.ENABLE`` falls,
+               ``req_ready`` falls and the operations in flight complete. The ``clk`` copy, the
+               counters, the stacks and the engine are kept. ``pwr_off_ack`` is loaded with the
+               synchronized OFF status, so the handshake is not disturbed.
+============== ==================================================================================
+
+Software
+--------
+
+Before you request power-off, every ray must have retired, with every pop answered and no refill
+outstanding. No register write is needed, because the sequencer holds the slices in reset, with
+``req_ready`` at 0, before it raises the acknowledge. A commit may be made while the slices are
+off, since the top counts a slice that is not live as drained.
+
+After power-on the slices hold no state and every slot is empty. The configuration copy, the
+engine and ``CTRL.ENABLE`` are unchanged, so no commit is needed, and ``req_ready`` rises once the
+sequencer is in ``ON`` (``STATUS.SLICES_ON`` reads 1) and ``cfg_enable`` is 1. If ``presetn`` was
+asserted while the slices were off, you configure again: write the bases and ``BLOCKS``, write 1
+to ``COMMIT``, wait for ``STATUS.COMMIT_BUSY`` to clear and then set ``CTRL.ENABLE``.
+
+
+Clocks
+======
+
+======== ================== =========== ========= ================================================
+Clock    Pin                ``func``,   ``shift`` Reaches
+                            ``iso``
+======== ================== =========== ========= ================================================
+``clk``  north centre, M5   1.111 ns    10 ns     the four slices through their clock gates, the
+                                                  engine, AXI, the sequencer's ``clk`` part and
+                                                  scan chains 0 to 17
+``pclk`` west edge, M4      10 ns       10 ns     the APB registers, the handshake, their
+                                                  synchronizers and scan chain 18
+======== ================== =========== ========= ================================================
+
+``pclk`` is asynchronous to ``clk``. The constraints drive both clock pins with a
+``BUFx4_ASAP7_75t_R``. The scan shift clock is ``clk`` and ``pclk`` themselves at 10 ns
+(100 MHz), with ``scan_mode`` and ``scan_en`` at 1.
+
+Each slice clock gate is fed from the ``clk`` port through a trunk of its own, so that the slice's
+``clk`` pin is reached ahead of the top's link registers by the slice's own insertion delay. The
+figures below are the latest in the run records, and none comes from the current outline. The
+slice's are the midpoint of the earliest and latest clock tree path of its timing model. The top's
+are arrivals from its clock pins after the clock tree stage, on placement parasitics.
+
+=========================== ============== ============== ==========================================
+Point                       SS (ps)        FF (ps)        Run
+=========================== ============== ============== ==========================================
+slice, routed               261            not recorded   *Top, trial build to global route*,
+                                                          section On the routed slice's views
+                                                          (slice of c713bae)
+slice, clock tree stage     193.0 (160.3   about 110      *Top, trial build to global route*
+                            to 225.8)
+top, port registers (mean)  512.0          not recorded   *Top, trial build to global route*,
+                                                          section On the routed slice's views
+                                                          (620 registers, 4df5151)
+top, slice ``clk`` pins     225.8 to 262.0 not recorded   as above
+top, link registers         477.7 to 490.3 not recorded   as above
+top, chain 18 on ``pclk``   not recorded   50.1 to 124.0  *Top, strip grid, scan links and the
+                                                          slice clock trunk* (2fa4128)
+=========================== ============== ============== ==========================================
+
+No typical-corner figure is recorded at either level, and the top has no insertion delay measured
+on a routed database.
+
+The port budgets count from the mean clock arrival at the block's port registers, not from the
+``clk`` pin. You therefore clock the traversal pipeline's and the L1's interface registers at that
+mean arrival. The block's constraints already hold 30 ps of setup and 8 ps of hold uncertainty,
+and any skew that you add between your registers and that mean comes out of your own share of the
+budget on setup (450 ps or 610 ps), and out of your clock-to-output on hold, because the minimum
+delays are 0. Sign-off also holds every port register within 55.6 ps (5% of the period) of the
+mean at every corner. That check is still open in ``signoff/pending``. The routed top of 2fa4128
+had port registers up to 168 ps from the mean at SS (*Top, whole sign-off run on the ECO
+database*), and the latest tree stage had 59.2 ps (*Top, trial build to global route*).
+
+
+Timing constraints
+==================
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold also at FF
+(0.77 V, 0 C). The SRAM banks and register files have typical-only Liberty views and take a 10%
+derate at every corner. Inputs are driven by a ``BUFx2_ASAP7_75t_R``, and every output sees
+4 fF.
+
+========= ======================================== ==================================== ==============================
+Mode      ``rsm_top``                              ``rsm_slice``                        Case analysis
+========= ======================================== ==================================== ==============================
+``func``  ``constraints/rsm_top/func.sdc``         ``constraints/rsm_slice/func.sdc``   ``scan_mode`` 0, ``scan_en`` 0
+``iso``   ``constraints/rsm_top/iso.sdc``          none                                 as ``func``, and ``iso_en`` 1
+                                                                                        at the sequencer's flop
+``shift`` ``constraints/rsm_top/shift.sdc``        ``constraints/rsm_slice/shift.sdc``  ``scan_mode`` 1, ``scan_en`` 1
+========= ======================================== ==================================== ==============================
+
+``iso.sdc`` reads ``func.sdc`` from its own folder, so you keep the two together. It finds the
+clamp enable flop by its netlist name (``u_power_sequencer.iso_q*``). Every mode file takes the
+procedure ``at_mean_arrival`` from the sign-off installation (``/opt/signoff/sdc.tcl``), which
+sets the port delays against the mean clock arrival, so your timing tool needs it or the
+equivalent latency. ``flow.sdc`` and ``model.sdc`` serve the flow and the Liberty models only.
+
+Port budgets at the top, maximum and minimum delay against the mean clock arrival:
+
+============================ ======== ====================== ====================== ======================
+Ports                        Clock    ``func``               ``iso``                ``shift``
+============================ ======== ====================== ====================== ======================
+``trv*``                     ``clk``  450 / 0 ps             450 / 0 ps             450 / 0 ps
+``m_axi_*``                  ``clk``  610 / 0 ps             610 / 0 ps             610 / 0 ps
+``apb_*``, ``pwr_*``         ``pclk`` 5 / 0 ns               5 / 0 ns               5 / 0 ns
+``scan_in[17:0]``            ``clk``  250 / 0 ps             250 / 0 ps             2.5 / 0 ns
+``scan_in[18]``              ``pclk`` 2.5 / 0 ns             2.5 / 0 ns             2.5 / 0 ns
+``scan_out[18:0]``           chain    not timed              not timed              2.5 / 0 ns
+``rst_n``, ``presetn``       own      0, bounded (below)     0, bounded (below)     250 / 0 ps
+============================ ======== ====================== ====================== ======================
+
+A traversal path inside the block has 631 ps, an AXI path 471 ps and an APB path 4.97 ns.
+
+Every timing exception, with its reason as the constraints give it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_max_delay 1111 -ignore_clock_latency`` from ``rst_n`` and ``presetn``, and
+       ``set_false_path -hold`` from them
+     - ``func``, ``iso``
+     - Both resets are asserted asynchronously and released through a two-flop synchronizer in
+       their own domain, so the bound of one ``clk`` period is what times them.
+   * - ``set_max_delay 1111 -ignore_clock_latency`` between ``clk`` and ``pclk`` both ways, and
+       ``set_false_path -hold`` both ways
+     - all
+     - Configuration and counter values cross as held data behind toggle synchronizers, and the
+       data must settle before the toggle has passed the two stages.
+   * - ``set_max_delay 6111 -ignore_clock_latency`` from ``pwr_off_req``
+     - all
+     - The request goes straight from its pin into a ``clk`` synchronizer, so its bound is its
+       5 ns budget plus one ``clk`` period.
+   * - ``set_false_path`` to ``scan_out[*]``
+     - ``func``, ``iso``
+     - The chains shift only in ``shift``. With ``scan_en`` at 0 nothing reads the scan outputs,
+       and the paths from the east slices' clamps to the west edge would otherwise be timed at
+       1.111 ns.
+   * - ``set_max_delay 2500 -ignore_clock_latency`` from ``rst_n`` to ``pclk``
+     - ``shift``
+     - The test-mode bypass takes ``rst_n`` around the ``clk`` reset synchronizer and through the
+       whole ``clk`` reset tree into the ``pclk`` synchronizer of that reset, one bit that is
+       held through the shift.
+
+The slice's own constraints have no exception. Its port budgets (traversal 500 ps, engine side
+540 ps with a 20 ps minimum input delay) are derived in *Vinca-RSM Specification*, section Slice
+partition budgets, and matter to you only if you time the block flat.
+
+
+Test
+====
+
+Full scan applies at both levels, with every chain on one clock and in one power domain. No chain
+ends on the first stage of a synchronizer, because those stages and the reset synchronizers stay
+plain flops and are left out of the chains (16 flops in the top, none in a slice).
+
+=========== ======================================= ======================== ============== =======
+Chains      Ports                                   Clock                    Flops          Domain
+=========== ======================================= ======================== ============== =======
+slice S     ``scan_in[4S+k]``, ``scan_out[4S+k]``   gated ``clk`` of slice S 1,819 to 1,820 PD_RT
+            for chain k (0 to 3)                                             a chain
+top 16, 17  ``scan_in[17:16]``, ``scan_out[17:16]`` ``clk``                  4,185 each     PD_AON
+top 18      ``scan_in[18]``, ``scan_out[18]``       ``pclk``                 288            PD_AON
+=========== ======================================= ======================== ============== =======
+
+The slice lengths come from *Slice, rebuilt from the synthesis that keeps memory words and read
+registers* (c713bae) and the top's from *Top, strip grid, scan links and the slice clock trunk*
+(2fa4128). Neither is measured on the current outline. The scan shift simulation passed through
+every chain of both final netlists of those runs.
+
+Shift runs with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. ``scan_en`` is also
+the test enable of every clock gate, the slice clock gates included. The chains are stitched by
+location after placement and reordered after the clock tree, so you take the chain order from
+the final netlist of each build. The scan flops (``SDFHx*``) have only an inverted output, so the
+value inverts at every link.
+
+
+Hand-off views
+==============
+
+``make views`` builds both levels to GDS where their inputs have changed, writes the LEF and a
+Liberty model for each corner from the routed databases, and gathers the views in
+``build/views``. Each level's detailed route took 3 to 4 hours in the recorded runs.
+
+============= ====================================== ======================================
+View          ``build/views/rsm_slice/``             ``build/views/rsm_top/``
+============= ====================================== ======================================
+GDS           ``6_final.gds``                        ``6_final.gds``, the slices merged
+LEF           ``rsm_slice.lef``                      ``rsm_top.lef``
+Liberty       ``rsm_slice_slow.lib`` (SS),           ``rsm_top_slow.lib`` (SS),
+              ``_fast.lib`` (FF), ``_typical.lib``   ``_fast.lib`` (FF), ``_typical.lib``
+netlist       ``6_final.v``                          ``6_final.v``
+SPEF          ``6_final.spef``                       ``6_final.spef``
+SDC           ``func.sdc``, ``shift.sdc``            ``func.sdc``, ``iso.sdc``, ``shift.sdc``
+UPF                                                  ``build/views/upf/rsm.upf``
+============= ====================================== ======================================
+
+The Liberty models are written with the ``func`` constraints and scan idle, so you time ``iso``
+and ``shift`` on the netlist with its SPEF and the SDC of that mode. ``make views`` has not been
+run on the current outline, and no view of it exists yet.
+
+What was not checked
+--------------------
+
+* The design is not signed off. The top's whole sign-off run (*Top, whole sign-off run on the ECO
+  database*) ended SIGNOFF FAIL, and its misses in electrical, slack, clocks, IR, DRC, levels and
+  record stand in ``signoff/pending``, with fixes in the flow that have not yet been through a
+  routed top. The slice's last run failed DRC on two M4.AUX.3 markers, also pending.
+* Nothing has been measured on the current outline at either level: outline, pins, bumps, IR
+  drop, insertion delay, chain lengths and timing are all from the earlier outline or computed.
+* The bump map of the current outline has not been written (see Supplies and bumps).
+* The SRAM banks and register files have no layout in the PDK, so the GDS holds no shapes for them,
+  and sign-off draws their pins from the LEF.
+* Estimates, because they rest on the typical-only SRAM and register file views or on an
+  abstract model: every timing figure through the macros and their hold at FF, the Liberty models
+  of both levels at every corner, and the macro power used for IR drop.
+* Flat timing across both levels has not given a result on a routed top yet.
