@@ -37,10 +37,16 @@ set_voltage_domain -name PD_RT -region RT_GRID -power VDD_RT -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# The straps keep their places against the register files, which are centred on the die: the
+# M5 pairs fall 4.644 um and the M7 pairs 7.344 um west of the centre, modulo their pitch, as on
+# the outline where pdngen first repaired every channel. The same offsets from the core edge on a
+# wider die left two channels between register files unrepaired (PDN-0179).
+set die_centre [expr {([lindex [dict get $outline die] 0] + [lindex [dict get $outline die] 2]) / 2.0}]
 set m5_pitch 5.4
-set m5_offset 2.7
+set m5_offset [expr {round(1000 * fmod($die_centre - $core_x0 - 4.644, $m5_pitch)) / 1000.0}]
+set m7_offset [expr {round(1000 * fmod($die_centre - $core_x0 - 7.344, 10.8)) / 1000.0}]
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset $m7_offset
 
 # Feed the rows between back-to-back register files
 # Those rows are narrower than the M5 pitch. pdngen's channel repair gave them straps 24 nm wide,
