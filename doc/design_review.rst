@@ -4,7 +4,8 @@ Vinca-RSM Design Review
 
 The specification was reviewed twice from the requirements and the specification alone. The
 first review, before any design work, found R1 to R14. The second review, of the revised
-specification, found cases 1 to 6. Every finding was fixed in *Vinca-RSM Specification* or
+specification, found cases 1 to 6. The findings of a further review at RTL freeze are listed in
+their own table at the end. Every finding was fixed in *Vinca-RSM Specification* or
 *Vinca-RSM Interface*. The last column names the testbench run, model run or flow run that
 covers the finding and gives its result, or says that it has not yet run. Testbench results
 come from the twelve runs through sign-off's bench check, and model results from the runs of
@@ -179,3 +180,78 @@ come from the twelve runs through sign-off's bench check, and model results from
      - The commit waits until the slices and the engine are drained, then flushes every slot's
        spilled blocks and sets its restart flag.
      - ``commit`` passes. The models do not reach this case.
+
+Review at RTL freeze
+====================
+
+The specification, the interface and this table were reviewed once more at RTL freeze, for
+faults at limits, resets and mode changes and against the budgets in what had changed since.
+Each finding that concerns function was checked against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and result
+   * - R15
+     - With a toggle handshake, ``presetn`` alone after an odd number of commits returns the
+       toggle to 0, which the ``clk`` side reads as a new commit. It loads reset values and
+       flushes every spilled slot.
+     - checked, not a fault
+     - The RTL uses a level handshake and a record-valid bit that ``presetn`` clears, so no reset
+       alone loads the copy. *Vinca-RSM Specification*, section Configuration and commit, and
+       *Vinca-RSM Interface*, section Configuration, now say so.
+     - ``reset`` passes with ``presetn`` alone after one and after two commits (copy still
+       valid, 8 refills and no RESTART from the rays spilled before it), then ``rst_n`` alone
+       (``CFG_VALID`` 0, no request accepted and no AXI request for 400 cycles, until a
+       commit), and ``rst_n`` alone after one and after two counter reads (reload, counters
+       exact).
+   * - R16
+     - A commit while the slices are off waits for ``idle``, which the clamps hold at 0, so the
+       commit never completes.
+     - checked, not a fault
+     - The RTL counts a slice that is not live as drained. Both documents now say so.
+     - ``power`` passes with a commit while the slices are off and with ``COMMIT`` written from
+       10 ns before to 30 ns after ``pwr_off_req`` falls, each followed by a spill and refill at
+       the new bases.
+   * - R17
+     - The power window was the workload's spill phase at 6.3 operations a cycle and 0.55 W
+       beats a cycle, not the peak that the requirements define (all slices pushing at full
+       rate, spill traffic saturating AXI). A design that just meets IR in that window reaches
+       about 3.5% at 1.25 times the peak.
+     - high
+     - A full-rate push phase in ``workload``, in which every port pushes one entry each cycle
+       onto full stacks, and the power window of both levels on it
+       (``power_peak_start_ns`` to ``power_peak_end_ns``).
+     - ``workload`` passes and prints 8.000 operations a cycle and 1.000 W beats a cycle while
+       ``wready`` is high, over 720 cycles from 5472.8 to 6272.7 ns. Its conflict-free phase
+       prints 8.000 operations a cycle against the peak of 8. Sign-off ``power`` and ``ir`` on
+       the new window have not yet run at either level.
+   * - R18
+     - The 2.58:1 outline came from a square slice, not from a constraint. A slice core of
+       about 137 x 113 µm at the same area gives a 575 x 192 µm block, 3.0:1, and widens both
+       pin-dense slice edges by 13 µm.
+     - high
+     - The slice is 139.104 x 115.56 µm (core 136.944 x 113.4 µm at the same 12,085 µm² free
+       area), which gives a block of 574.56 x 191.97 µm, 2.99:1. The outline goals are 16,200 µm²
+       for the slice and 111,000 µm² for the top, and the floorplan check fails outside 2.8:1 to
+       3.2:1.
+     - The floorplan check passes on the placed slice (2.99:1) and fails on the square slice
+       (2.58:1, check case ``floorplan_aspect``). The slice is rebuilt on the new outline; the
+       top is not yet routed on it.
+   * - R19
+     - The boundary hold margin left out the 5% OCV on the clock paths that the two levels do
+       not share, about 27 ps at FF with 270 ps of insertion on each side, and the slice trunk
+       was tuned at SS only.
+     - medium
+     - The trunk is an H-tree of matched wires and buffers from the port to the four slice clock
+       gates, and its delay cells are chosen by the worse of the boundary's hold slack at FF and
+       setup slack at SS, both with OCV on the unshared paths. The clock report gives the skew at
+       each slice pin at SS and FF.
+     - The clock report on the last square top at global route read +2 to +42 ps at SS and +19
+       to +50 ps at FF between each slice's registers and its link registers. Flat timing at FF
+       on a routed top: not yet run.

@@ -148,10 +148,12 @@ top      2.4%                 1.92%           13.44 mV
 total    3.0%                 2.4%            16.8 mV
 ======== ==================== =============== =============
 
-The peak is the spill-saturated phase of the testbench run ``workload``, from 1542.1 to
-4875.1 ns. Over it sign-off measured 33.3 mW for a slice (*Slice, rebuilt from the synthesis that
-keeps memory words and read registers*) and 64.3 mW in the top's run (*Top, whole sign-off run
-on the ECO database*). Sign-off takes the SRAM power as an estimate from an abstract model,
+The peak is the full-rate push phase of the testbench run ``workload``, from 5472.8 to
+6272.7 ns, in which every port pushes each cycle (8.000 operations a cycle) and AXI writes one
+beat a cycle. Sign-off has not yet measured power over it. Over the earlier window, the
+spill-saturated phase at 6.3 operations a cycle, sign-off measured 33.3 mW for a slice (*Slice,
+rebuilt from the synthesis that keeps memory words and read registers*) and 64.3 mW in the top's
+run (*Top, whole sign-off run on the ECO database*), and the peak draws more. Sign-off takes the SRAM power as an estimate from an abstract model,
 2.0 mW for each ``fakeram_256x64`` (8.0 mW a slice) and 1.5 mW for each ``fakeregfile_64x64``
 (12.0 mW in the top).
 
@@ -368,8 +370,9 @@ Every timing exception, with its reason as the constraints give it:
    * - ``set_max_delay 1111 -ignore_clock_latency`` between ``clk`` and ``pclk`` both ways, and
        ``set_false_path -hold`` both ways
      - all
-     - Configuration and counter values cross as held data behind toggle synchronizers, and the
-       data must settle before the toggle has passed the two stages.
+     - Configuration and counter values cross as held data behind two-flop synchronizers (a
+       level handshake for the commit, a toggle for a counter read), and the data must settle
+       before the request has passed the two stages.
    * - ``set_max_delay 6111 -ignore_clock_latency`` from ``pwr_off_req``
      - all
      - The request goes straight from its pin into a ``clk`` synchronizer, so its bound is its

@@ -463,12 +463,19 @@ Configuration
 -------------
 
 Writes to ``BLOCKS`` and the bases change only the APB registers. A write of 1 to ``COMMIT``
-with ``CTRL.ENABLE`` at 0 copies them into the committed record and sets ``COMMIT_BUSY``. The
-``clk`` side waits until the slices and the engine are drained, loads its copy, flushes the
-spilled blocks of every slot (``cfg_flush``), marks the copy valid and acknowledges, and
-``COMMIT_BUSY`` then clears. The slices accept operations while ``CTRL.ENABLE`` is 1, the copy
+with ``CTRL.ENABLE`` at 0 copies them into the committed record, sets the record's valid bit and
+sets ``COMMIT_BUSY``. The ``clk`` side waits until the slices and the engine are drained, loads
+its copy, flushes the spilled blocks of every slot (``cfg_flush``), marks the copy valid and
+acknowledges, and ``COMMIT_BUSY`` then clears. A slice that is not live (powered off or
+isolated) counts as drained. The slices accept operations while ``CTRL.ENABLE`` is 1, the copy
 is valid and no commit is in progress. A change of ``CTRL.ENABLE`` reaches ``req_ready`` within
 the bound given in Timing bounds.
+
+The commit is a level handshake. The request stays high until the acknowledge has been seen,
+and the acknowledge stays high until the request has fallen. ``presetn`` clears the request and
+the record's valid bit, so it never starts a commit, however many commits came before it. After
+``rst_n`` the ``clk`` side asks for a reload, and the record is transferred only while its valid
+bit is set.
 
 To configure after power-up, you write the bases and ``BLOCKS``, write 1 to ``COMMIT``, wait for
 ``COMMIT_BUSY`` to clear and then set ``CTRL.ENABLE``.
@@ -613,6 +620,10 @@ Where requests meet
    * - ``COMMIT`` during ``rst_n``
      - Refused with ``apb_pslverr``. A commit that was busy when ``rst_n`` was asserted completes
        with the reload after the release, which clears ``COMMIT_BUSY``.
+   * - ``COMMIT`` while the slices are off or powering on
+     - Completes, because a slice that is not live counts as drained. The copy is valid when
+       ``COMMIT_BUSY`` clears, and traffic uses the new configuration once ``req_ready`` rises
+       after power-up. The flush reaches no slice, which holds no state after power-up.
    * - ``pwr_off_req`` changes during either reset
      - During ``presetn`` the ``clk`` part keeps following the request, and ``pwr_off_ack``
        equals the synchronized OFF status. During ``rst_n`` the ``clk`` part stays in

@@ -358,7 +358,8 @@ write ``COMMIT``. The write copies the registers into a committed record on ``pc
 commit request across to ``clk``. The ``clk`` side takes the request only when the slices and
 the engine are drained:
 
-* every slice reports ``idle``,
+* every live slice reports ``idle``, and a slice that is not live (powered off or isolated)
+  counts as drained, because it holds no work while its clamped ``idle`` reads 0,
 * the spill input entries, the arbiter stage and the write-combining queue are empty,
 * no write is waiting for its response, no refill tag is in use and the refill return buffer is
   empty.
@@ -369,15 +370,25 @@ with spilled blocks discard them and set its restart flag, because their address
 with the old ``BLOCKS`` and bases (design review, case 6). A ray keeps its on-chip entries and
 answers RESTART when it runs out of them.
 
+The commit is a level handshake, not a toggle. The ``pclk`` side holds its request high until
+the synchronized acknowledge rises and then drops it, and the ``clk`` side holds the
+acknowledge until the request has fallen. The record has a record-valid bit, which a commit sets
+and ``presetn`` clears. Because ``presetn`` only returns the request to 0, it can never be taken
+for a commit, whatever number of commits came before it (design review, R15). A commit also
+completes while the slices are powered off or powering on, since a slice that is not live counts
+as drained (design review, R16). Its flush then reaches no slice, and none is needed, because a
+slice holds no state after power-up.
+
 The slices see ``cfg_enable``, which is the synchronized ``CTRL.ENABLE`` AND the copy valid AND
 no commit in progress. ``COMMIT`` is refused while ``CTRL.ENABLE`` is 1, so a commit never meets
 operations that are being accepted. It is also refused while the ``clk`` side is in reset.
 
 After ``rst_n`` alone the copy is invalid, and the ``clk`` side asks the ``pclk`` side for a
 reload. The ``pclk`` side answers with the committed record, never with register values that
-were not committed. If nothing has been committed since ``presetn``, the copy stays invalid
-until a commit. While the copy is invalid ``cfg_enable`` is 0, so no slice accepts a push that
-could spill to an unset base (design review, case 5).
+were not committed. It answers with a transfer only while the record-valid bit is set, so if
+nothing has been committed since ``presetn``, the copy stays invalid until a commit. While the
+copy is invalid ``cfg_enable`` is 0, so no slice accepts a push that could spill to an unset
+base (design review, case 5).
 
 
 Registers
@@ -412,10 +423,11 @@ of the strip above it. The sequencer drives the enable, and ``scan_en`` is the t
 
 Three kinds of signals cross between ``clk`` and ``pclk``:
 
-* Configuration and counter values cross as held data behind a toggle synchronizer
+* The committed configuration crosses as held data behind a level request and acknowledge, and
+  a counter value as held data behind a toggle, each through two-flop synchronizers
   (``rsm_sync2``). Each held-data path is bounded by ``set_max_delay -ignore_clock_latency`` of
-  1.111 ns, with ``set_false_path -hold``, because the data must settle before the toggle has
-  passed the two synchronizer stages.
+  1.111 ns, with ``set_false_path -hold``, because the data must settle before the request or
+  toggle has passed the two synchronizer stages.
 * ``CTRL.ENABLE``, the status bits and the power handshake cross as levels through two-flop
   synchronizers.
 * ``pwr_off_req`` enters a ``clk`` synchronizer directly from its port.
@@ -835,10 +847,12 @@ total     3.0%           2.4%               16.8 mV
 
 VDD_AON is held to the top's share. The strip's M5 straps are as wide and as close as the
 slice's (0.216 um every 5.4 um) and lie between the M7 straps. With half the width at twice the
-pitch, the placed strip was estimated at 3.4% on VDD_AON. The power window covers only the spill-saturated phase of
-the workload run, so the analysed power is the peak. The SRAM power for IR is an estimate from
-an abstract model: 2.0 mW for each ``fakeram_256x64`` (8.0 mW a slice) and 1.5 mW for each
-``fakeregfile_64x64`` (12.0 mW in the top).
+pitch, the placed strip was estimated at 3.4% on VDD_AON. The power window covers the full-rate
+push phase of the workload run, in which every port pushes each cycle and AXI carries a W beat
+every cycle, so the analysed power is the peak that the requirements define (design review,
+R17). The SRAM power for IR is an estimate from an abstract model: 2.0 mW for each
+``fakeram_256x64`` (8.0 mW a slice) and 1.5 mW for each ``fakeregfile_64x64`` (12.0 mW in the
+top).
 
 Port budgets at the top
 -----------------------
@@ -1163,13 +1177,25 @@ final netlists were not run for this table.
 Verification figures
 ====================
 
-The top-level testbench tests the slices where they stand. Its run ``workload`` offers an
-operation on all eight ports every cycle, with enough pushes that spill traffic saturates AXI,
-and prints ``FIGURE ops_per_cycle X``. X is the number of operations accepted on the eight ports
-divided by the ``clk`` cycles of the measured phase, which leaves out reset and configuration.
-Sign-off reads it as ``bench_ops_per_cycle``, at least 6. The same run prints
-``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` around its spill-saturated phase, which sets
-the power window, and gives the activity for power.
+The top-level testbench tests the slices where they stand. Its run ``workload`` has four phases
+after reset and configuration.
+
+1. A random phase offers an operation on all eight ports every cycle, mostly pushes, so that
+   spill traffic builds up. It prints ``FIGURE ops_per_cycle X`` between
+   ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``. X is the number of operations accepted
+   on the eight ports divided by the ``clk`` cycles of the phase. Sign-off reads it as
+   ``bench_ops_per_cycle``, at least 6.
+2. A conflict-free phase keeps every port busy with pushes and pops that never meet in a bank
+   (port 0 only in bank 1, port 1 only in bank 3) and prints ``FIGURE peak_ops_per_cycle``
+   against the peak of 8.
+3. A full-rate push phase has every port push one entry each cycle onto stacks of 17 to 20
+   entries, so that each slice moves a row out every other cycle and spills or drops it. The
+   counts are staggered so that the two lanes of a slice never write one bank. The phase prints
+   ``FIGURE power_ops_per_cycle`` and ``FIGURE power_w_beats_per_cycle`` (W beats over cycles
+   with ``wready`` high) between ``FIGURE power_peak_start_ns`` and
+   ``FIGURE power_peak_end_ns``, which set the power window of both levels (design review,
+   R17).
+4. A pop-heavy phase brings the spilled blocks back.
 
 The run ``latency`` prints ``FIGURE pop_latency_cycles N``, the longest latency of isolated pops
 that hit on-chip entries, as defined in *Vinca-RSM Interface*, section Pop latency. Sign-off reads
@@ -1177,26 +1203,30 @@ it as ``bench_max_pop_latency_cycles``, at most 9.
 
 The testbench has twelve runs: ``workload``, ``latency``, ``conflict``, ``wstall``, ``replay``,
 ``blocks``, ``axi_error``, ``commit``, ``reset``, ``power``, ``backpressure`` and ``random``
-(seed 7). All of them pass their own checks through sign-off's bench check, in about 7 s of
+(seed 7). All of them pass their own checks through sign-off's bench check, in about 15 s of
 simulation. The figures are these.
 
-======================= ========================= ============ ==========
-Figure                  Run                       Result       Limit
-======================= ========================= ============ ==========
-``ops_per_cycle``       ``workload``              6.337        at least 6
-``pop_latency_cycles``  ``latency``               5            at most 9
-power window            ``workload``              1542.1 to
-                                                  4875.1 ns
-======================= ========================= ============ ==========
+=========================== ============ =================== ==========
+Figure                      Run          Result              Limit
+=========================== ============ =================== ==========
+``ops_per_cycle``           ``workload`` 6.337               at least 6
+``peak_ops_per_cycle``      ``workload`` 8.000               peak 8
+``power_ops_per_cycle``     ``workload`` 8.000
+``power_w_beats_per_cycle`` ``workload`` 1.000
+power window                ``workload`` 5472.8 to 6272.7 ns
+``pop_latency_cycles``      ``latency``  5                   at most 9
+=========================== ============ =================== ==========
 
-Runs of ``workload`` with other seeds give 6.29 to 6.36 operations a cycle. In the peak window
-the replay queue holds 7 to 11 entries, so the replay credit still holds ``req_ready`` low on
-about 21% of port-cycles. AXI W carries 0.55 beats a cycle while ``wready`` is high, because
+Runs of ``workload`` with other seeds give 6.29 to 6.36 operations a cycle in the random phase.
+There the replay queue holds 7 to 11 entries, so the replay credit still holds ``req_ready`` low
+on about 21% of port-cycles. AXI W carries 0.55 beats a cycle while ``wready`` is high, because
 a spill buffer entry stays reserved while its push waits in the replay queue, and the remaining
-overflows drop. Writes almost never combine into bursts. In the drain phase of ``replay`` the
-slices accept 2.6 operations a cycle with L1 reads of 60 to 300 cycles, and 3.7 with reads of
-8 to 40 cycles.
-
+overflows drop. Writes almost never combine into bursts. The full-rate push phase avoids that
+queueing: no port sees ``req_ready`` low, half of the rows spill and half drop, and each slice
+spills a block every fourth cycle, which fills AXI W. The same phase with pushes of two entries
+gave 6.4 to 6.7 operations and 0.59 to 0.80 W beats a cycle, because each overflow's spill read
+takes all four banks. In the drain phase of ``replay`` the slices accept 2.6 operations a cycle
+with L1 reads of 60 to 300 cycles, and 3.7 with reads of 8 to 40 cycles.
 
 Model checking
 ==============

@@ -172,8 +172,9 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Power over the spill-saturated phase of the workload run
+# Power over the workload run's full-rate push phase: every port pushes each cycle and AXI
+# carries one W beat a cycle
 [power]
 workload = "test=workload"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
+from_ns = "power_peak_start_ns"
+to_ns = "power_peak_end_ns"

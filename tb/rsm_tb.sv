@@ -424,6 +424,8 @@ module rsm_tb;
   longint window_cycles = 0;
   longint window_ops = 0;
   longint window_ready_low = 0;
+  longint window_w_beats = 0;
+  longint window_wready = 0;
 
   // reset and power bookkeeping
   int reset_edges = 0;
@@ -431,6 +433,8 @@ module rsm_tb;
   bit accept_forbidden = 0;
   string forbid_reason = "";
   bit slices_off = 0;
+  bit axi_forbidden = 0;
+  string axi_forbid_reason = "";
   bit watch_ack = 0;
   logic ack_expected = 0;
   real deadline_ns = 50000.0;
@@ -678,9 +682,15 @@ module rsm_tb;
       if (window_on) begin
         window_cycles++;
         for (int port = 0; port < PORTS; port++) window_ready_low += !request_ready[port];
+        window_w_beats += m_axi_wvalid && m_axi_wready;
+        window_wready += m_axi_wready;
       end
     end
     if (axi_check.errors > 0 && failures == 0) fail(axi_check.first_error);
+    if (axi_forbidden && (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid)) begin
+      fail($sformatf("AXI request issued %s", axi_forbid_reason));
+      axi_forbidden = 0;
+    end
     if ($realtime > deadline_ns) begin
       fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
       deadline_ns = 1.0e12;
@@ -1122,12 +1132,103 @@ module rsm_tb;
     $display("FIGURE peak_start_ns %0.3f", peak_start);
     $display("FIGURE peak_end_ns %0.3f", peak_end);
 
+    stop_traffic("workload peak");
+    workload_conflict_free();
+    workload_full_push();
+
     // pop-heavy phase brings spilled blocks back
     push_percent = 15;
     pop_live_rays = 1;
     run_traffic("workload pops", 2000);
     stop_traffic("workload");
     wait_axi_quiet("workload", 5000);
+  endtask
+
+  // start a measured window
+  task automatic open_window();
+    window_ops = 0;
+    window_cycles = 0;
+    window_ready_low = 0;
+    window_w_beats = 0;
+    window_wready = 0;
+    window_on = 1;
+  endtask
+
+  // drop what is still scripted and let the offers drain
+  task automatic cancel_scripts(string what);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      bundles[slice].delete();
+      script_idle[slice] = 0;
+    end
+    wait_quiet(what, 3000);
+  endtask
+
+  // Every port is busy and no two operations of a slice meet in a bank. Port 0 keeps its slots
+  // at one or two entries and port 1 at three or four, so port 0 touches only bank 1 and port 1
+  // only bank 3. Each slot is pushed, then popped ten cycles later, and pushed again ten cycles
+  // after that, so no ray has an operation behind its own pop.
+  task automatic workload_conflict_free();
+    int rounds = 12;
+    $display("%0.1f ns: workload: conflict-free phase, every port busy", $realtime);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int slot = 0; slot < 10; slot++) script(slice, push_of(slot, 1, 1), 1, push_of(10 + slot, 2, 1), 1);
+      for (int slot = 0; slot < 10; slot++) script_one(slice, 1, push_of(10 + slot, 1, 0));
+      for (int round = 0; round < rounds; round++) begin
+        for (int slot = 0; slot < 10; slot++) script(slice, push_of(slot, 1, 0), 1, push_of(10 + slot, 1, 0), 1);
+        for (int slot = 0; slot < 10; slot++) script(slice, pop_of(slot), 1, pop_of(10 + slot), 1);
+      end
+    end
+
+    // measure the middle of the rounds
+    wait_cycles(60);
+    open_window();
+    wait_cycles(180);
+    window_on = 0;
+    $display("workload: conflict-free phase %0d ops in %0d cycles, req_ready low on %0d port cycles",
+             window_ops, window_cycles, window_ready_low);
+    $display("FIGURE peak_ops_per_cycle %0.3f", real'(window_ops) / real'(window_cycles));
+    wait_quiet("workload conflict-free", 2000);
+  endtask
+
+  // Every port pushes one entry each cycle onto full stacks, so every slice moves a row out
+  // every other cycle and spills or drops it. Each port turns over twelve slots whose counts
+  // (17 to 20) are staggered by one, and port 1's by two more, so the two lanes of a slice
+  // never write one bank and each port overflows one slot in four cycles. Pushes of two
+  // entries would overflow every cycle, and their spill reads, which take all four banks,
+  // would keep the replay queue so full that AXI carries about 0.6 beats a cycle.
+  task automatic workload_full_push();
+    real start_ns;
+    real end_ns;
+    $display("%0.1f ns: workload: full-rate push phase", $realtime);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int slot = 0; slot < 12; slot++) begin
+        int extra0 = 1 + slot % 4;
+        int extra1 = 1 + (slot + 2) % 4;
+        script_fill_pair(slice, slot, 12 + slot, 16, 1);
+        for (int step = 0; step < 4; step++) begin
+          if (step < extra0 || step < extra1) script(slice, push_of(slot, 1, 0), step < extra0, push_of(12 + slot, 1, 0), step < extra1);
+        end
+      end
+      for (int round = 0; round < 90; round++) begin
+        for (int slot = 0; slot < 12; slot++) script(slice, push_of(slot, 1, 0), 1, push_of(12 + slot, 1, 0), 1);
+      end
+    end
+
+    // The fill takes about 150 cycles. The window starts once spill traffic has built up and
+    // ends well before the scripts run out.
+    wait_cycles(260);
+    open_window();
+    start_ns = $realtime;
+    wait_cycles(720);
+    window_on = 0;
+    end_ns = $realtime;
+    cancel_scripts("workload full-rate push");
+    $display("workload: full-rate push phase %0d ops in %0d cycles, %0d W beats with WREADY high on %0d cycles, req_ready low on %0d port cycles",
+             window_ops, window_cycles, window_w_beats, window_wready, window_ready_low);
+    $display("FIGURE power_ops_per_cycle %0.3f", real'(window_ops) / real'(window_cycles));
+    $display("FIGURE power_w_beats_per_cycle %0.3f", real'(window_w_beats) / real'(window_wready));
+    $display("FIGURE power_peak_start_ns %0.3f", start_ns);
+    $display("FIGURE power_peak_end_ns %0.3f", end_ns);
   endtask
 
   // isolated pops that hit on-chip entries
@@ -1939,6 +2040,101 @@ module rsm_tb;
     apb_expect(REG_STATUS, 32'h3, 32'h0, "STATUS after the rst_n pulses with no committed record");
     commit(4, bases_b);
     run_traffic("reset after the pulses", 500);
+    stop_traffic("reset after the pulses");
+    wait_axi_quiet("reset after the pulses", 3000);
+
+    // one and two commits, and one and two counter reads, before each reset alone
+    reset_after_commits(1);
+    reset_after_commits(2);
+  endtask
+
+  // one ray of every slice spills two blocks, spaced so that no row drops
+  task automatic spill_two_blocks(int slot, string what);
+    int beats_before = l1.w_beats;
+    spaced_pushes = 1;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      script_fill(slice, 0, slot, DEPTH, 1);
+      script_fill(slice, 0, slot, 8, 0, 12);
+    end
+    wait_quiet(what, 3000);
+    spaced_pushes = 0;
+    wait_axi_quiet(what, 3000);
+    if (l1.w_beats - beats_before != 2 * SLICES) fail($sformatf("%s: %0d blocks spilled, expected %0d", what, l1.w_beats - beats_before, 2 * SLICES));
+  endtask
+
+  // Commits, then presetn alone, which must neither commit nor flush, then rst_n alone, which
+  // finds no committed record. Counter reads follow in the same number before another rst_n.
+  task automatic reset_after_commits(int commits);
+    int slot = SLOTS - 6 + commits;
+    longint restarts_before;
+    int refills_before;
+    $display("%0.1f ns: reset: presetn alone after %0d commit(s), then rst_n alone", $realtime, commits);
+
+    // count the commits from a pclk reset
+    reset_apb(3, 0);
+    for (int index = 0; index < commits; index++) begin
+      if (index % 2 == 0) commit(8, bases_b);
+      else commit(2, bases_a);
+    end
+    spill_two_blocks(slot, "reset commits fill");
+
+    // presetn alone keeps the copy valid and the spilled blocks in place
+    fork
+      reset_apb(3, 0);
+      begin
+        wait_cycles(80);
+        accept_forbidden = 1;
+        forbid_reason = "while ENABLE is 0 after presetn";
+      end
+    join
+    apb_expect(REG_STATUS, 32'h3, 32'h1, "STATUS after presetn alone");
+    apb_expect(REG_BLOCKS, '1, 32'h4, "BLOCKS after presetn alone");
+    apb_expect(REG_BASE_LO, '1, 32'h0, "BASE_LO after presetn alone");
+    wait_cycles(100);
+    apb_expect(REG_STATUS, 32'h3, 32'h1, "STATUS 100 cycles after presetn alone");
+    accept_forbidden = 0;
+    apb_write(REG_CTRL, 1);
+    wait_ports_open("after presetn alone", 1000);
+    restarts_before = restarts_seen;
+    refills_before = l1.r_beats;
+    for (int slice = 0; slice < slice_count; slice++) script_one(slice, 1, pop_of(slot), DEPTH + 8);
+    wait_quiet("reset commits pops", 3000);
+    $display("%0.1f ns: reset: after presetn alone, %0d refills and %0d RESTART answers", $realtime, l1.r_beats - refills_before,
+             restarts_seen - restarts_before);
+    if (restarts_seen != restarts_before || l1.r_beats - refills_before != 2 * SLICES)
+      fail($sformatf("reset: %0d refills and %0d RESTART answers after presetn alone, expected %0d refills", l1.r_beats - refills_before,
+                     restarts_seen - restarts_before, 2 * SLICES));
+    spill_two_blocks(slot, "reset commits spill after presetn");
+
+    // rst_n alone asks for a reload, which presetn has left nothing to answer with
+    axi_forbidden = 1;
+    axi_forbid_reason = "after rst_n with no committed record";
+    reset_clk(20);
+    accept_forbidden = 1;
+    forbid_reason = "after rst_n with no committed record";
+    push_percent = 90;
+    traffic_on = 1;
+    wait_cycles(400);
+    traffic_on = 0;
+    apb_expect(REG_STATUS, 32'h3, 32'h0, "STATUS after rst_n with no committed record");
+    axi_forbidden = 0;
+    accept_forbidden = 0;
+    commit(4, bases_a);
+    run_traffic("reset after the commit", 300);
+    stop_traffic("reset after the commit");
+    wait_axi_quiet("reset after the commit", 3000);
+
+    // rst_n alone after the same number of counter reads reloads the record
+    $display("%0.1f ns: reset: rst_n alone after %0d counter read(s)", $realtime, commits);
+    for (int read = 0; read < commits; read++) apb_expect(REG_CNT_OPS, '1, 32'(ops_accepted), "CNT_OPS before rst_n");
+    reset_clk(20);
+    wait_ports_open("after rst_n following counter reads", 3000);
+    wait_status(32'h7, 32'h5, "after rst_n following counter reads");
+    apb_expect(REG_CNT_OPS, '1, 32'h0, "CNT_OPS after rst_n following counter reads");
+    run_traffic("reset after counter reads", 300);
+    stop_traffic("reset after counter reads");
+    wait_axi_quiet("reset after counter reads", 3000);
+    check_counters("reset after counter reads");
   endtask
 
   // The master abandons a read of CNT_SPILLS when presetn falls a number of pclk cycles into
@@ -2146,6 +2342,93 @@ module rsm_tb;
     script_pop_pair(1, 8, 7, DEPTH + 5);
     wait_quiet("power credit pops", 2000);
     wait_axi_quiet("power late refills", 3000);
+
+    // A slice that is not live counts as drained, so a commit completes while the slices
+    // are off and while they power on.
+    $display("%0.1f ns: power: commit while the slices are off", $realtime);
+    watch_ack = 0;
+    power_off();
+    ack_expected = 1;
+    watch_ack = 1;
+    apb_write(REG_CTRL, 0);
+    write_config(8, bases_b);
+    apb_write(REG_COMMIT, 1);
+    finish_commit(8, bases_b, "commit while the slices are off");
+    apb_write(REG_CTRL, 1);
+    wait_cycles(100);
+    watch_ack = 0;
+    power_on();
+    ack_expected = 0;
+    watch_ack = 1;
+    wait_ports_open("after a commit while the slices were off", 1000);
+    apb_expect(REG_STATUS, 32'hF, 32'h5, "STATUS after a commit while the slices were off");
+    spill_and_refill(10, "commit while off");
+
+    // COMMIT written from one pclk cycle before the request falls to three cycles after it
+    for (int offset = -3; offset < 2; offset++) begin
+      int blocks = (offset % 2 == 0) ? 4 : 2;
+      real commit_ns;
+      real request_ns;
+      $display("%0.1f ns: power: commit across a power-on, COMMIT at offset %0d pclk cycles", $realtime, offset);
+      watch_ack = 0;
+      power_off();
+      ack_expected = 1;
+      watch_ack = 1;
+      apb_write(REG_CTRL, 0);
+      if (offset % 2 == 0) write_config(blocks, bases_a);
+      else write_config(blocks, bases_b);
+      watch_ack = 0;
+      fork
+        begin
+          repeat (offset < 0 ? -offset : 0) @(posedge pclk);
+          power_on();
+        end
+        begin
+          repeat (offset > 0 ? offset : 0) @(posedge pclk);
+          apb_write(REG_COMMIT, 1);
+          commit_ns = $realtime;
+        end
+        begin
+          @(negedge pwr_off_req);
+          request_ns = $realtime;
+        end
+      join
+      $display("%0.1f ns: power: COMMIT written %0.1f ns from the fall of pwr_off_req", $realtime, commit_ns - request_ns);
+      ack_expected = 0;
+      watch_ack = 1;
+      if (offset % 2 == 0) finish_commit(blocks, bases_a, "commit across a power-on");
+      else finish_commit(blocks, bases_b, "commit across a power-on");
+      apb_write(REG_CTRL, 1);
+      wait_ports_open("after a commit across a power-on", 1000);
+      spill_and_refill(14 + offset, "commit across a power-on");
+    end
+  endtask
+
+  // wait for a commit that was written while no traffic can run, and use its configuration
+  task automatic finish_commit(int blocks, logic [39:0] bases [4], string what);
+    logic [31:0] status;
+    int polls = 0;
+    model.commit(blocks);
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (!(status[0] && !status[1]) && polls < 50);
+    $display("%0.1f ns: %s: STATUS %h after %0d polls", $realtime, what, status, polls);
+    if (!(status[0] && !status[1])) fail($sformatf("%s did not complete, STATUS %h after %0d polls", what, status, polls));
+    axi_blocks = blocks;
+    axi_base = bases;
+  endtask
+
+  // one ray of every slice spills a block and pops back through it
+  task automatic spill_and_refill(int slot, string what);
+    spaced_pushes = 1;
+    for (int slice = 0; slice < slice_count; slice++) script_fill(slice, slice % 2, slot, DEPTH + 4, 1);
+    wait_quiet(what, 2000);
+    spaced_pushes = 0;
+    wait_axi_quiet(what, 2000);
+    for (int slice = 0; slice < slice_count; slice++) script_one(slice, 1 - slice % 2, pop_of(slot), DEPTH + 5);
+    wait_quiet(what, 2000);
+    wait_axi_quiet(what, 2000);
   endtask
 
   // wait until a number of refill reads are outstanding on AXI
