@@ -965,20 +965,42 @@ capture. The hold margin of a boundary path at FF is then about 35 ps of clock t
 about +11 ps. Repair adds hold buffers only where the measured skew exceeds that budget. Without
 early clocking the same paths would miss hold by about 55 ps.
 
-The trunk has a buffer at the port and, for each gate, a driver at the middle of the strip's
-south edge, a repeater halfway and a buffer beside the gate. The two outer gates, about 250 um
-from the port, take no buffer beside them, which makes up for their longer wire. The gates are
-ICGx3. Once the trunk is built, it is timed against the tree at SS. Each slice's ``clk`` pin must
-be reached earlier than the mean arrival of the link registers that face the slice by the slice's
-insertion delay, taken as the midpoint of the earliest and latest clock tree path of its slow
-model. The tree that balances the top's clock gates reaches the link registers 480 to 520 ps
-after the port at SS, about 70 ps later than the bare trunk reaches the slices' registers, so
-BUFx4 delay buffers (about 25 ps each at SS) are added beside each gate until the pin is within
-15 ps of its target. Earlier than that, setup into ``trv_req0_valid`` fails, and later, hold into
-the request entries, which are registered at the slice pins, fails. The window is narrower at FF,
-where wire delay is a larger share of the trunk, so a traversal input that misses the hold margin
-and has more than 150 ps of setup slack takes a delay cell (HB4xp67) as its port buffer. The
-traversal nets themselves are never buffered (see *Port budgets at the top*).
+The trunk is an H-tree. The port drives a buffer beside it, which drives a buffer at the middle
+of the strip's south edge. That buffer drives one buffer halfway between each pair of slices,
+and each of those drives the two slice clock gates beside it, which stand on the strip's first
+row straight above their slices' ``clk`` pins. Every path has the same wire (65 µm down, 144.3
+µm along and 72.1 µm to the gate) and the same buffers (BUFx12, ICGx3), so the four pins are
+reached within 1 ps of each other at SS and at FF (run record *Top, trial builds on the 3:1
+outline*). The trunk's nets are routed at twice the width and spacing, and the global route
+keeps the clock's inner nets on M5 to M7.
+
+The top's registers must be clocked together with the slices' registers, which lie behind the
+trunk (about 265 ps at SS and 145 ps at FF to the pins, on placement parasitics) and the slice's
+own tree (about 195 to 260 ps at SS, 113 to 160 ps at FF). The strip therefore needs an insertion
+delay of about 460 to 520 ps at SS. A tree that the builder balances for the top's own sinks
+reached the link registers after 485 ps on the square outline but after only 375 ps in a trial
+of the 3:1 outline, so its insertion is not a figure that the flow can rely on. Delay cells at
+the root of the top's tree make up the difference. They are chosen at FF, where the boundary's hold is decided:
+the slices' pins must not be reached more than 5 ps before the link registers less the slice's
+insertion. The cells' delay grows about twice as much from FF to SS as the trunk's wires do, so
+the slices then clock about 50 ps ahead of the link registers at SS, which the boundary's short
+paths absorb in setup. Delay cells beside a gate can still move one slice later, and are taken
+only where they raise the worse of the boundary's hold at FF and setup at SS.
+
+The boundary's hold margin must cover OCV on the clock paths that the two levels do not share,
+about 5% of each side's insertion, 25 ps at FF. A traversal input that still misses the hold
+margin at the slice pin and has more than 150 ps of setup slack takes a delay cell (HB4xp67) as
+its port buffer. The traversal nets themselves are never buffered (see *Port budgets at the top*).
+
+The flow times one set of constraints for all three modes. It starts from ``func``, leaves
+``scan_en`` and ``scan_mode`` free so that the shift paths and the test mode's tree are timed and
+buffered, and gives each ``clk`` port the ``iso`` mode's reference as well, on the side that it
+makes harder (the minimum input delay and the maximum output delay). In ``iso`` the link
+registers are gated off and the mean arrival moves 25 to 40 ps earlier, which cost 52.9 ps of
+hold on the first routed top. The repair after the tree, the repair at global route and the
+timing ECO all read these constraints. Paths that only the test mode's reset bypass opens, from
+the reset and test mode ports to the outputs and to every register other than the reset
+synchronizers, are left out of them, because sign-off times them in ``shift`` alone.
 
 Port budgets count from the mean clock arrival at the registers on port paths, and each of
 those registers must lie within 5% of the period (55.6 ps) of that mean at every corner. The

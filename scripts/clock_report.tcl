@@ -91,6 +91,22 @@ if { $clocked eq "" } {
 lassign $clocked count mean low high
 puts [format "Top registers: %d clocked, mean %.1f ps, from %.1f to %.1f ps" $count $mean $low $high]
 
+# Report the worst clock slew at a register
+set worst_slew 0.0
+set worst_pin ""
+set slow_pins 0
+foreach pin $register_pins {
+  set slew [get_property $pin slew_max_rise]
+  if { [string is double -strict $slew] && $slew > $worst_slew } {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if { [string is double -strict $slew] && $slew > 60.0 } {
+    incr slow_pins
+  }
+}
+puts [format "Register clock slew: worst %.1f ps at %s, %d pins above 60 ps" $worst_slew $worst_pin $slow_pins]
+
 # Report the port registers
 # They are the top's registers in the fanout of an input or the fanin of an output, the scan
 # ports aside, as sign-off counts them.

@@ -18,11 +18,36 @@ source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports {scan_en scan_mode}]
 set_max_delay 5000 -from [get_ports {scan_en scan_mode}]
 
+# Test mode paths to outputs
+# With the test mode input free, the reset bypass opens combinational paths from scan_mode,
+# presetn and rst_n to apb_pready (-4.0 ns against the reset bound in a trial). Sign-off never
+# times them in func or iso, where scan_mode is 0, and times them at 10 ns in shift.
+set_false_path -from [get_ports {scan_mode presetn rst_n}] -to [all_outputs]
+
+# The same bypass takes rst_n and presetn to every register's reset, which the reset bound of one
+# clk period would then time across the strip (-430 ps in a trial). Outside shift the ports reach
+# only their synchronizers, and shift.sdc bounds the bypass.
+set reset_syncs {}
+foreach cell [get_cells {u_clk_reset_sync.* u_pclk_reset_sync.*}] {
+  dict set reset_syncs [get_full_name $cell] 1
+}
+set bypassed {}
+foreach register [all_registers] {
+  if {![dict exists $reset_syncs [get_full_name $register]]} {
+    lappend bypassed $register
+  }
+}
+set_false_path -from [get_ports {rst_n presetn}] -to $bypassed
+
 # Scan inputs into the slices
 # Sign-off's iso mode measures inputs from a mean clock arrival up to 40 ps earlier than func,
 # because the slices' link registers are gated off there, and the routed top missed hold at
 # u_slice0/scan_in[1] by 53 ps in iso. The flow holds the clk scan inputs 50 ps longer.
-set_input_delay {*}[at_mean_arrival clk] -min -50 [get_ports -regexp {scan_in\[([0-9]|1[0-7])\]}]
+set core_scan_inputs {}
+for {set bit 0} {$bit < 18} {incr bit} {
+  lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
+}
+set_input_delay {*}[at_mean_arrival clk] -min -50 $core_scan_inputs
 
 # Isolated mode's reference for input hold and output setup
 # With the clamps closed, the link registers' clocks stop and the mean arrival that the port

@@ -1,7 +1,7 @@
 # rsm_top slice clock trunk
 
 # Feed the slice clock gates from the clock port through a trunk of their own
-# Each slice clocks its registers about 180 ps (SS) after its clk pin, so the pin must be reached
+# Each slice clocks its registers about 260 ps (SS) after its clk pin, so the pin must be reached
 # that much ahead of the top's registers. The tree builder, given the slices' insertion delay,
 # delays the top's registers by thousands of buffers instead, so it builds without it and the
 # slice clock gates are taken off its tree and fed from the port through a trunk of their own.
@@ -9,7 +9,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
-set branch_master [$db findMaster BUFx8_ASAP7_75t_L]
 set gate_master [$db findMaster ICGx3_ASAP7_75t_R]
 
 # Find the slice clock gates
@@ -43,60 +42,88 @@ proc trunk_buffer { block master name x y input } {
   return $output
 }
 
-# Start at the port
+# Snap a point to the site grid
+set ::trunk_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::trunk_core_left [[$block getCoreArea] xMin]
+proc site_x { x } {
+  return [expr { $::trunk_core_left + round(double($x - $::trunk_core_left) / $::trunk_site_width) * $::trunk_site_width }]
+}
+
+# Put each slice clock gate on the strip's first row, above the slice's clk pin
+# The trunk's leaves are then as far apart as the slices' clk pins, which the floorplan sets
+# on one pitch.
+set gate_y ""
+foreach row [$block getRows] {
+  set row_y [[$row getBBox] yMin]
+  foreach entry $gates {
+    set slice_top [[[$block findInst [lindex $entry 0]] getBBox] yMax]
+    if { $row_y > $slice_top && ($gate_y eq "" || $row_y < $gate_y) } {
+      set gate_y $row_y
+    }
+  }
+}
+set gate_x [dict create]
+foreach entry $gates {
+  lassign $entry slice_name gate
+  $gate swapMaster $gate_master
+  set pin_box [[[$block findInst $slice_name] findITerm clk] getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  $gate setLocation [site_x [expr { $pin_x - [[$gate getMaster] getWidth] / 2 }]] $gate_y
+  $gate setPlacementStatus PLACED
+  dict set gate_x $slice_name $pin_x
+}
+
+# Build an H-tree from the port to the gates
+# The port drives a buffer at the middle of the strip's south edge, which drives one buffer
+# halfway between each pair of slices, and each of those drives the two gates beside it. Every
+# path has the same wire and the same buffers, so the four clk pins are reached together at any
+# corner, and the delay buffers below only match them to the link registers.
 set port [$block findBTerm clk]
 set root [$port getNet]
 set port_box [$port getBBox]
 set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
-set port_y [$port_box yMin]
-set trunk [trunk_buffer $block $trunk_master clkbuf_slice_trunk $port_x $port_y $root]
+set port_y [expr { [$port_box yMin] - [$trunk_master getHeight] }]
+set trunk [trunk_buffer $block $trunk_master clkbuf_slice_trunk [site_x $port_x] $port_y $root]
+set centre [trunk_buffer $block $trunk_master clkbuf_slice_centre [site_x $port_x] $gate_y $trunk]
+set trunk_nets [list $trunk $centre]
+set ordered [lsort -real -index 1 [lmap entry $gates { list $entry [dict get $gate_x [lindex $entry 0]] }]]
+foreach pair {{0 1} {2 3}} side {west east} {
+  set first [lindex $ordered [lindex $pair 0]]
+  set second [lindex $ordered [lindex $pair 1]]
+  set middle [expr { ([lindex $first 1] + [lindex $second 1]) / 2 }]
+  set branch [trunk_buffer $block $trunk_master clkbuf_slice_$side [site_x $middle] $gate_y $centre]
+  lappend trunk_nets $branch
+  foreach leaf [list $first $second] {
+    lassign [lindex $leaf 0] slice_name gate
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    if { $old_net ne "NULL" } {
+      $clock_pin disconnect
+    }
+    $clock_pin connect $branch
 
-# Middle of the strip's south edge, at the gates' height
-set gate_y 0
-foreach entry $gates {
-  lassign [[lindex $entry 1] getLocation] x y
-  set gate_y [expr { $gate_y + $y / [llength $gates] }]
+    # Remove the tree buffers that fed only this gate
+    while { $old_net != "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 } {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      if { ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]] } {
+        break
+      }
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $upstream
+    }
+    puts [format "Clock gate %s of %s on the %s branch, %.1f um from its buffer" [$gate getName] $slice_name $side \
+      [expr { abs([lindex $leaf 1] - $middle) / double($dbu) }]]
+  }
 }
 
-# One branch a gate: a driver at the middle, a repeater halfway and a buffer beside the gate
-# A single buffer at the middle drove all four branches. Its far ends saw 334 ps slew, the outer
-# slices' pins were reached only 44 ps ahead of the top's registers, and traversal inputs, whose
-# nets stay untouched, missed hold at the slice pins by up to 116 ps. A branch to a gate more than
-# 200 um from the port takes no buffer beside the gate, which makes up for its longer wire.
-foreach entry $gates {
-  lassign $entry slice_name gate
-  set name [string map {u_ {}} $slice_name]
-  lassign [$gate getLocation] x y
-  set net [trunk_buffer $block $trunk_master "clkbuf_slice_${name}_drive" $port_x $gate_y $trunk]
-  set repeater_x [expr { ($port_x + $x) / 2 }]
-  set net [trunk_buffer $block $trunk_master "clkbuf_slice_${name}_repeat" $repeater_x $gate_y $net]
-  set distance [expr { double(abs($x - $port_x) + abs($y - $port_y)) / $dbu }]
-  if { $distance > 200 } {
-    set branch $net
-  } else {
-    set branch [trunk_buffer $block $branch_master "clkbuf_slice_$name" $x $y $net]
-  }
-
-  # Upsize the gate
-  # The one-fold gate drove the slice's clk pin with 218 ps slew.
-  $gate swapMaster $gate_master
-  set clock_pin [$gate findITerm CLK]
-  set old_net [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect $branch
-
-  # Remove the tree buffers that fed only this gate
-  while { $old_net != "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 } {
-    set driver [[lindex [$old_net getITerms] 0] getInst]
-    if { ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]] } {
-      break
-    }
-    set upstream [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old_net
-    set old_net $upstream
-  }
-  puts [format "Clock gate %s of %s fed from the slice trunk, %.0f um from the port" [$gate getName] $slice_name $distance]
+# Route the trunk wide and spaced
+# Its nets are routed with twice the width and spacing, and the global route keeps the clock's
+# inner nets on M5 to M7.
+create_ndr -name slice_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr slice_trunk -net [$net getName]
 }
 
 # Time the trunk
@@ -105,63 +132,202 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Read the slice's insertion delay from its slow model
+# Read the slice's insertion delay from its slow and fast models
 # The model's clock tree path arcs give the earliest and latest register behind the clk pin, and
 # the slice's boundary registers are taken at their midpoint.
-set model [open $::env(SLICE_SLOW_LIB)]
-set text [read $model]
-close $model
-set insertion {}
-foreach kind {min max} {
-  if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\\w+\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value] } {
-    utl::error FLW 951 "no $kind clock tree path in $::env(SLICE_SLOW_LIB)"
+set insertion [dict create]
+foreach corner {slow fast} variable {SLICE_SLOW_LIB SLICE_FAST_LIB} {
+  set model [open $::env($variable)]
+  set text [read $model]
+  close $model
+  set values {}
+  foreach kind {min max} {
+    if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\\w+\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value] } {
+      utl::error FLW 951 "no $kind clock tree path in $::env($variable)"
+    }
+    lappend values $value
   }
-  lappend insertion $value
+  dict set insertion $corner [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
 }
-set insertion [expr { ([lindex $insertion 0] + [lindex $insertion 1]) / 2.0 }]
-puts [format "Slice insertion delay at SS: %.1f ps" $insertion]
+puts [format "Slice insertion delay: %.1f ps at SS, %.1f ps at FF" [dict get $insertion slow] [dict get $insertion fast]]
+
+# Find the mean arrival at each slice's link registers
+# Late arrivals stand for SS and early ones for FF. The result maps each slice index to its
+# register count and its sums at SS and FF.
+proc link_arrivals {} {
+  set result [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if { [regexp {^gen_slice\[([0-9])\]\.u_link\.} [get_full_name $pin] -> index] } {
+      if { ![dict exists $result $index] } {
+        dict set result $index [list 0 0.0 0.0]
+      }
+      lassign [dict get $result $index] count slow fast
+      dict set result $index [list [expr { $count + 1 }] [expr { $slow + [get_property $pin arrival_max_rise] }] \
+        [expr { $fast + [get_property $pin arrival_min_rise] }]]
+    }
+  }
+  return $result
+}
+set links [link_arrivals]
+
+# Give how late the earliest slice pin is at FF against its link registers
+proc lateness_ff { gates links insertion } {
+  set late ""
+  foreach entry $gates {
+    set slice_name [lindex $entry 0]
+    set index [string index $slice_name end]
+    if { ![dict exists $links $index] } {
+      utl::error FLW 952 "no link registers found for $slice_name"
+    }
+    lassign [dict get $links $index] count slow fast
+    set error [expr { [get_property [get_pins $slice_name/clk] arrival_min_rise] - ($fast / $count - [dict get $insertion fast]) }]
+    if { $late eq "" || $error < $late } {
+      set late $error
+    }
+  }
+  return $late
+}
+
+# Give the error of a slice's clk pin against its target at each corner
+proc pin_errors { slice_name targets } {
+  set pin [get_pins $slice_name/clk]
+  return [list [expr { [get_property $pin arrival_max_rise] - [lindex $targets 0] }] \
+    [expr { [get_property $pin arrival_min_rise] - [lindex $targets 1] }]]
+}
+
+# Give the worse of the hold and setup slacks at a slice's signal pins
+# Hold is judged at FF and setup at SS, as the session holds both corners. The traversal inputs
+# count for setup only, because their hold is mended by their port buffers below.
+proc boundary_slack { slice_name } {
+  set worst ""
+  foreach pin [get_pins $slice_name/* -filter "direction != internal"] {
+    set port [get_property $pin lib_pin_name]
+    if { $port eq "clk" } {
+      continue
+    }
+    set properties [expr { [string match trv_* $port] ? "slack_max" : "slack_min slack_max" }]
+    foreach property $properties {
+      set slack [get_property $pin $property]
+      if { $slack ne "" && $slack ne "INFINITY" && ($worst eq "" || $slack < $worst) } {
+        set worst $slack
+      }
+    }
+  }
+  if { $worst eq "" } {
+    utl::error FLW 953 "no timed signal pin on $slice_name"
+  }
+  return $worst
+}
+
+# Delay the top's own tree where the trunk cannot reach the slices in time
+# The top's registers must be clocked no earlier than the slices' own, which lie behind the trunk
+# (about 220 ps at SS to four gates spread over 430 um, the gate included) and the slice's tree
+# (about 200 to 260 ps). A top tree built for its own sinks alone reached the link registers
+# 375 ps after the port in a trial, 80 ps too early at SS and 70 ps at FF. Delay cells at the
+# root of the top's tree then move every top register later together. They are chosen by the
+# FF error, where the boundary's hold is decided, because setup at SS has hundreds of
+# picoseconds to spare on the boundary's short paths. A cell is added only where it leaves the
+# slices' pins at most 5 ps early.
+set root_sinks {}
+foreach iterm [$root getITerms] {
+  if { [[$iterm getInst] getName] ne "clkbuf_slice_trunk" } {
+    lappend root_sinks $iterm
+  }
+}
+lassign [[[lindex $root_sinks 0] getInst] getLocation] root_x root_y
+set root_masters [lmap name {HB4xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} { $db findMaster $name }]
+set root_cells {}
+set late [lateness_ff $gates $links $insertion]
+puts [format "Slice pins at FF: %+.1f ps against the link registers on the bare trunk" $late]
+while { $late > 5.0 && [llength $root_cells] < 12 } {
+  set name "clkbuf_top_root_delay[expr { [llength $root_cells] + 1 }]"
+  set choice ""
+  foreach master $root_masters {
+    set net [trunk_buffer $block $master $name $root_x $root_y $root]
+    foreach iterm $root_sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+    set trial [lateness_ff $gates [link_arrivals] $insertion]
+    if { $trial > -5.0 } {
+      set choice $master
+      set late $trial
+      break
+    }
+
+    # Take the trial cell out again
+    foreach iterm $root_sinks {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $net
+  }
+  if { $choice eq "" } {
+    estimate_parasitics -placement
+    break
+  }
+  set root [$block findNet "${name}_net"]
+  lappend root_cells [$choice getName]
+}
+set links [link_arrivals]
+puts [format "Top tree root delay cells: %s, slice pins at FF %+.1f ps against the link registers" \
+  [expr { [llength $root_cells] ? [join $root_cells] : "none" }] [lateness_ff $gates $links $insertion]]
 
 # Delay each slice's clock to its link registers
-# The slice's boundary registers must be clocked with the top's link registers that face them,
-# so its clk pin is reached earlier than their mean arrival by the insertion delay. The tree
-# builder put the top's registers 480 to 520 ps behind the port (SS), later than the fixed trunk
-# reaches the slices, so buffers beside each gate make up the difference. Arrivals are those of
-# the slow corner.
-set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-set link_total [dict create]
-set link_count [dict create]
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-  if { [regexp {^gen_slice\[([0-9])\]\.u_link\.} [get_full_name $pin] -> index] } {
-    dict incr link_count $index
-    dict set link_total $index [expr { [dict get [dict merge [dict create $index 0.0] $link_total] $index] + \
-      [get_property $pin arrival_max_rise] }]
-  }
-}
+# With the root delay in, the earliest slice reaches its link registers within 5 ps at FF, and
+# delay cells beside each gate make up the rest for the others. The boundary's
+# registers are not clocked together at SS and FF by any one delay: the slice's own tree is 0.60
+# as fast at FF as at SS and the top's 0.51. A cell is added while it raises the worse of the
+# boundary's hold (FF) and setup (SS) slacks, and each step takes the cell of the list that raises
+# it most. The regular threshold cells slow down most at SS.
+set delay_masters [lmap name {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_SL} { $db findMaster $name }]
 foreach entry $gates {
   lassign $entry slice_name gate
   set index [string index $slice_name end]
-  if { ![dict exists $link_count $index] } {
-    utl::error FLW 952 "no link registers found for $slice_name"
-  }
-  set total [dict get $link_total $index]
-  set count [dict get $link_count $index]
-  set target [expr { $total / $count - $insertion }]
+  lassign [dict get $links $index] count slow fast
+  set means [list [expr { $slow / $count }] [expr { $fast / $count }]]
+  set targets [lmap corner {slow fast} mean $means { expr { $mean - [dict get $insertion $corner] } }]
   set clock_pin [$gate findITerm CLK]
   lassign [$gate getLocation] x y
-  set added 0
-  while { 1 } {
-    set arrival [get_property [get_pins $slice_name/clk] arrival_max_rise]
-    if { $target - $arrival < 15.0 || $added == 12 } {
+  set added {}
+  set best [boundary_slack $slice_name]
+  puts [format "Slice %s: worse boundary slack %.1f ps on the bare trunk" $slice_name $best]
+  while { [llength $added] < 16 } {
+    set input [$clock_pin getNet]
+    set name "clkbuf_slice_[string map {u_ {}} $slice_name]_delay[expr { [llength $added] + 1 }]"
+    set choice ""
+    foreach master $delay_masters {
+      set net [trunk_buffer $block $master $name $x $y $input]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set slack [boundary_slack $slice_name]
+      if { $slack > $best + 0.5 } {
+        set best $slack
+        set choice $master
+      }
+
+      # Take the trial cell out again
+      $clock_pin disconnect
+      $clock_pin connect $input
+      odb::dbInst_destroy [$block findInst $name]
+      odb::dbNet_destroy $net
+    }
+    if { $choice eq "" } {
+      estimate_parasitics -placement
       break
     }
-    incr added
-    set net [trunk_buffer $block $delay_master "clkbuf_slice_[string map {u_ {}} $slice_name]_delay$added" $x $y [$clock_pin getNet]]
+    set net [trunk_buffer $block $choice $name $x $y $input]
     $clock_pin disconnect
     $clock_pin connect $net
     estimate_parasitics -placement
+    lappend added [$choice getName]
   }
-  puts [format "Slice %s: link registers %.1f ps, clk pin %.1f ps, target %.1f ps, %d delay buffers" \
-    $slice_name [expr { $total / $count }] $arrival $target $added]
+  set errors [pin_errors $slice_name $targets]
+  puts [format "Slice %s: worse boundary slack %.1f ps, link registers %.1f / %.1f ps, clk pin %+.1f / %+.1f ps off zero skew (SS / FF), delay cells: %s" \
+    $slice_name $best {*}$means {*}$errors [expr { [llength $added] ? [join $added] : "none" }]]
 }
 
 # Slow the port buffers of hold-bound slice inputs
