@@ -77,7 +77,12 @@ export SKIP_REPORT_METRICS = 1
 # Placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+
+# No routability mode in global placement
+# On the 3:1 outline the placer's congestion estimate never reached its target, inflated the
+# cells by 100 to 220% and once diverged (GPL-0305). Without it the placed top routed globally
+# with no overflow (M4 26.5%, M6 24.2%).
+export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/ports.tcl
 # Timing-driven placement, repair_design and repair_timing all add buffers, and each step's new
