@@ -271,3 +271,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - not run
      - not recorded
+   * - Top, trial C on the 3:1 outline, H-tree trunk (e7c3407, slice tree-stage views)
+     - top, global route
+     - not counted
+     - -4.1 (global route, 10 ps margin)
+     - not recorded
+     - -10.4 (global route)
+     - 0
+     - not run
+     - not recorded

@@ -26,6 +26,10 @@ set_propagated_clock [all_clocks]
 if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" } {
   read_spef $::env(CLOCK_SPEF)
   set wires "extracted"
+} elseif { [info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE) eq "1" } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+  set wires "estimated from the global route"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
