@@ -280,3 +280,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - not run
      - not recorded
+   * - Top, trial D, tree leaves within 20 um (same placement and views as trial C)
+     - top, global route
+     - not counted
+     - -23.7 (global route, 10 ps margin)
+     - -211.2
+     - +5.0 (global route)
+     - 0
+     - not run
+     - not recorded

@@ -6,13 +6,11 @@
 # clock gates get a trunk of their own from the port, which reaches the slices ahead of the top's
 # registers by about their insertion delay. The builder balances the top's own clock gates by
 # their subtrees' delay, which the first routed top lacked (gated registers 160 ps behind the
-# ungated ones). Timing repair runs in the post-tree hook. Leaf clusters span 20 um at most: the
-# link registers stand in a thin row along the strip's south edge, and a leaf of 13 of them over
-# 63.5 um reached 143 ps of clock slew at global route in a trial, against 60 ps at TT.
+# ungated ones). Timing repair runs in the post-tree hook.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 
 # Hold margin after the tree

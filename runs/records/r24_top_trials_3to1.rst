@@ -115,6 +115,26 @@ The top's tree came out about 57 ps slower on the global route than on any place
 (499 ps with M5 wires, 498 with M3, 503 with the platform's clock figure), while the trunk came
 out 9 ps faster. The worst clock slew is on a leaf of 13 link registers spread over 63.5 µm of
 the strip's south edge, driven by one BUFx8. The tree builder now keeps its leaf clusters within
-20 µm, and a trial from the same placement is running. With the routed slice's views the
+20 µm in trial D, from the same placement.
+
+Trial D: leaf clusters of at most 20 µm
+---------------------------------------
+
+The tree stage met setup (-0.5 ps before the global route's repair) with hold at +3.2 ps, 1,251
+hold buffers and every port register within 47.9 ps of the mean. Global route again had no
+overflow; its repair left setup at -23.7 ps on ``u_slice1/trv_req1_valid`` and met hold (+5.0
+ps). The clock slew came out worse, not better:
+
+.. code-block:: text
+
+   Register clock slew: worst 269.6 ps at gen_slice[3].u_link.spill_data_q[1][87]$_DFFE_PP_/CLK, 267 pins above 60 ps   (TT)
+   net clknet_leaf_8__28248_ driver clkbuf_leaf_8__28248_ BUFx8_ASAP7_75t_L sinks 27 bbox 113.289 x 4.601 um
+
+The worst leaf is behind one of the top's clock gates and holds 27 link registers across 113 µm,
+so the diameter limit did not reach the gated subtrees, and it was taken out again. The slew of
+the leaves behind the link registers' clock gates is open. On both trials the slices' pins came
+out 40 to 77 ps early at FF and 100 to 185 ps early at SS on the global route, because the tree
+stage tuned the root delay on placement estimates. The tuning now corrects each slice's error by
+the difference that one global route of the built tree gives. With the routed slice's views the
 slice's own insertion grows by about 65 ps at SS and 40 ps at FF, which moves the skew the other
-way, so the root delay and trim are judged on those views.
+way, so the root delay and trim are judged again on those views.
