@@ -146,6 +146,9 @@ check-cases:
 	tests/cases/summary_folder.sh $(CASES)/summary
 	$(call bad_case,floorplan_bank_turned,FAIL .* is R0. not MY,$(CASE_OPENROAD) $(CASES)/bank_turned.odb scripts/check_floorplan.tcl)
 	$(call bad_case,floorplan_aspect,FAIL block aspect,$(CASE_OPENROAD) $(CASES)/outline_square.odb scripts/check_floorplan.tcl)
+	$(call bad_case,ir_estimate_no_source,no source point for VDD_AON,$(MAKE) --no-print-directory top-ir-estimate \
+	  IR_ESTIMATE_ODB=$(CASES_TOP_ODB) IR_ESTIMATE_SOURCES=tests/cases/ir_sources_no_aon.toml \
+	  IR_ESTIMATE_OUT=$(abspath $(CASES))/ir_estimate)
 	$(call bad_case,floorplan_utilization,FAIL utilization,$(CASE_OPENROAD) $(CASES)/utilization_high.odb scripts/check_floorplan.tcl)
 	$(call bad_case,slvt,FAIL SLVT share above the limit,$(CASE_OPENROAD) $(CASES)/slvt_high.odb scripts/check_slvt.tcl)
 	$(call bad_case,channels,FAIL channel between,$(CASE_OPENROAD) $(CASES)/channel_wide.odb scripts/check_channels.tcl)

@@ -40,7 +40,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SETTINGS) flow/common/synth.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) flow/common/scan_swap.tcl scripts/bump_map.tcl $(addprefix flow/rsm_top/,outline.tcl \
   floorplan.tcl macros.tcl tapcell.tcl pdn.tcl pdn_post.tcl supplies.tcl) flow/common/macro_pin_covers.tcl
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/common/scan_stitch.tcl flow/common/scan_order.tcl $(addprefix flow/rsm_top/,ports.tcl \
-  global_place.tcl clamps_place.tcl place_repair.tcl reconnect.tcl supplies.tcl)
+  global_place.tcl clamps_place.tcl clamps_keep.tcl place_repair.tcl reconnect.tcl supplies.tcl)
 TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl \
   $(addprefix flow/rsm_top/,cts_pre.tcl cts_post.tcl slice_clocks.tcl port_clocks.tcl reconnect.tcl supplies.tcl)
@@ -139,9 +139,23 @@ CLOCK_REPORTS = $(abspath $(BUILD_DIR))/clock_report
 .PHONY: top-clock-report
 top-clock-report:
 	@mkdir -p $(CLOCK_REPORTS)
-	for mode in func iso shift; do for corner in slow fast; do \
+	for mode in func iso shift; do for corner in slow fast typical; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_$${mode}_$${corner} \
-	    CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE) \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	    > $(CLOCK_REPORTS)/$${mode}_$${corner}.log 2>&1 || { tail -5 $(CLOCK_REPORTS)/$${mode}_$${corner}.log; exit 1; }; \
-	  grep -E '^(Clock arrivals|Top registers|Port registers|Slice)' $(CLOCK_REPORTS)/$${mode}_$${corner}.log; \
+	  grep -E '^(Clock arrivals|Top registers|Register clock|Port registers|Slice)' $(CLOCK_REPORTS)/$${mode}_$${corner}.log; \
 	done; done
+
+# Estimate the static IR drop of each supply net from the bumps, on the placed top or another database
+IR_ESTIMATE_ODB ?= $(TOP_PLACED_ODB)
+IR_ESTIMATE_SOURCES ?= signoff/rsm_top.bumps.toml
+IR_ESTIMATE_OUT ?= $(abspath $(BUILD_DIR))/ir_estimate
+
+.PHONY: top-ir-estimate
+top-ir-estimate:
+	@mkdir -p $(IR_ESTIMATE_OUT)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/ir_estimate.tcl) RUN_LOG_NAME_STEM=ir_estimate \
+	  IR_ODB=$(abspath $(IR_ESTIMATE_ODB)) IR_SOURCES=$(abspath $(IR_ESTIMATE_SOURCES)) IR_OUT=$(IR_ESTIMATE_OUT) \
+	  > $(IR_ESTIMATE_OUT)/ir_estimate.log 2>&1 || { tail -5 $(IR_ESTIMATE_OUT)/ir_estimate.log; exit 1; }
+	grep -E '^(Sources|Standard cells|Macros|IR )' $(IR_ESTIMATE_OUT)/ir_estimate.log

@@ -33,7 +33,9 @@ set_voltage_domain -name PD_RT -region RT_GRID -power VDD_RT -ground VSS
 # The M5 to M8 stacks keep two rows of cuts to spare the M6 tracks under each M8 strap.
 # M5 takes the slice's width and pitch, because at 0.12 um every 10.8 um the rails of the placed
 # strip dropped 3.4% of VDD_AON. Its pairs sit between the M7 pairs. Under an M7 strap of the
-# other net the M5 to M8 stacks can't be cut, and the strip's rails were left unconnected.
+# other net the M5 to M8 stacks can't be cut, and the strip's rails were left unconnected. The M7
+# pairs share the M5 pitch, because the top routes almost no signal on M7 and its straps carry
+# the current north and south between the M8 straps, beside the M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -44,22 +46,34 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 set die_centre [expr {([lindex [dict get $outline die] 0] + [lindex [dict get $outline die] 2]) / 2.0}]
 set m5_pitch 5.4
 set m5_offset [expr {round(1000 * fmod($die_centre - $core_x0 - 4.644, $m5_pitch)) / 1000.0}]
-set m7_offset [expr {round(1000 * fmod($die_centre - $core_x0 - 7.344, 10.8)) / 1000.0}]
+set m7_pitch 5.4
+set m7_offset [expr {round(1000 * fmod($die_centre - $core_x0 - 7.344, $m7_pitch)) / 1000.0}]
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch $m7_pitch -offset $m7_offset
 
-# Feed the rows between back-to-back register files
-# Those rows are narrower than the M5 pitch. pdngen's channel repair gave them straps 24 nm wide,
-# which take no stack to M8, and their cells dropped 7 mV more than their neighbours. A net whose
-# pattern strap covers less than 0.1 um of the rows gets a strap of its own there, placed 0.144 um
-# from the pattern's straps, because pdngen drops a strap set 0.072 um from one of the other net.
-proc gap_straps {first last core_x0 pitch offset} {
+# Feed the rows beside the register files
+# Between back-to-back register files the rows are narrower than the M5 pitch. pdngen's channel
+# repair gave them straps 24 nm wide, which take no stack to M8, and their cells dropped 7 mV more
+# than their neighbours. In a pin channel the rows end up to 4.4 um from the pattern's nearest
+# strap of a net, and the cells at such an end dropped 3 mV more than those in the middle of the
+# channel. A net whose pattern strap misses the narrow rows, or lies more than half the M5 pitch
+# from an end of a channel's rows, gets a strap of its own there. An added strap keeps 0.144 um
+# from the pattern's straps, because pdngen drops a strap set 0.072 um from one of the other net,
+# and 0.1 um from the M7 straps, under which the stack to M8 can't be cut.
+proc row_straps {first last target reach overlap core_x0 pitch offset m7_pitch m7_offset} {
   # List the pattern's straps around the rows
   set pattern {}
-  set k0 [expr {int(floor(($first - $core_x0 - $offset) / $pitch))}]
-  for {set k [expr {$k0 - 1}]} {$k <= $k0 + 1} {incr k} {
+  set k0 [expr {int(floor(($first - $core_x0 - $offset) / $pitch)) - 1}]
+  set k1 [expr {int(floor(($last - $core_x0 - $offset) / $pitch)) + 1}]
+  for {set k $k0} {$k <= $k1} {incr k} {
     set centre [expr {$core_x0 + $offset + $pitch * $k}]
     lappend pattern [list [expr {$centre - 0.108}] VSS] [list [expr {$centre + 0.18}] VDD_AON]
+  }
+  set m7 {}
+  set j0 [expr {int(floor(($first - $core_x0 - $m7_offset) / $m7_pitch)) - 1}]
+  for {set j $j0} {$j <= $j0 + 2 + int(($last - $first) / $m7_pitch)} {incr j} {
+    set left [expr {$core_x0 + $m7_offset + $m7_pitch * $j - 0.272}]
+    lappend m7 [list $left [expr {$left + 1.472}]]
   }
 
   # Find the nets that the pattern misses
@@ -68,14 +82,16 @@ proc gap_straps {first last core_x0 pitch offset} {
     set covered 0
     foreach strap $pattern {
       lassign $strap left owner
-      if {$owner eq $net && min($left + 0.216, $last) - max($left, $first) >= 0.1} { set covered 1 }
+      set distance [expr {max(0.0, $left - $target, $target - $left - 0.216)}]
+      if {$owner eq $net && min($left + 0.216, $last) - max($left, $first) >= 0.1 && $distance <= $reach} {
+        set covered 1
+      }
     }
     if {!$covered} { lappend needed $net }
   }
   if {$needed eq {}} { return {} }
 
-  # Place them nearest the middle of the rows
-  set middle [expr {($first + $last) / 2}]
+  # Place them nearest the target
   set best {}
   set best_distance 1e9
   foreach order [list $needed [lreverse $needed]] {
@@ -84,13 +100,17 @@ proc gap_straps {first last core_x0 pitch offset} {
       set fits 1
       for {set i 0} {$i < [llength $order]} {incr i} {
         set left [expr {$x + 0.36 * $i}]
-        if {min($left + 0.216, $last) - max($left, $first) < 0.07} { set fits 0 }
+        if {min($left + 0.216, $last) - max($left, $first) < $overlap} { set fits 0 }
         foreach strap $pattern {
           set other [lindex $strap 0]
           if {$left < $other + 0.36 && $other < $left + 0.36} { set fits 0 }
         }
+        foreach pair $m7 {
+          lassign $pair m7_left m7_right
+          if {$left < $m7_right + 0.1 && $m7_left < $left + 0.316} { set fits 0 }
+        }
       }
-      set distance [expr {abs($x + $width / 2 - $middle)}]
+      set distance [expr {abs($x + $width / 2 - $target)}]
       if {$fits && $distance < $best_distance} {
         set best [list $x $order]
         set best_distance $distance
@@ -113,20 +133,28 @@ set regfiles [lsort -real -index 0 $regfiles]
 foreach left [lrange $regfiles 0 end-1] right [lrange $regfiles 1 end] {
   set first [expr {[lindex $left 1] + $::env(MACRO_ROWS_HALO_X)}]
   set last [expr {[lindex $right 0] - $::env(MACRO_ROWS_HALO_X)}]
-  if {$last - $first > 1.0} continue
-  set straps [gap_straps $first $last $core_x0 $m5_pitch $m5_offset]
-  if {$straps eq {}} continue
-  lassign $straps x nets
-  puts "M5 between register files at [format %.3f $x] um: $nets"
-  add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.144 -pitch $m5_pitch -number_of_straps 1 \
-    -offset [expr {$x + 0.108 - $core_x0}] -nets $nets
+  if {$last - $first <= 1.0} {
+    set targets [list [expr {($first + $last) / 2}] 1e9 0.07]
+  } else {
+    set targets [list $first [expr {$m5_pitch / 2}] 0.216 $last [expr {$m5_pitch / 2}] 0.216]
+  }
+  foreach {target reach overlap} $targets {
+    set straps [row_straps $first $last $target $reach $overlap $core_x0 $m5_pitch $m5_offset $m7_pitch $m7_offset]
+    if {$straps eq {}} continue
+    lassign $straps x nets
+    puts "M5 beside register files at [format %.3f $x] um: $nets"
+    add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.144 -pitch $m5_pitch -number_of_straps 1 \
+      -offset [expr {$x + 0.108 - $core_x0}] -nets $nets
+  }
 }
 
 # Spread VDD_AON along the strip on M8
 # The strip's VDD_AON bumps stand 100 um apart, so M8 carries the current east and west of each.
-# Sixteen straps of the widest M8 at the wide-metal spacing fill the strip's height.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset [expr {$strip_bottom - $core_y0 + 2.34}] \
-  -nets {VSS VDD_AON}
+# Straps of the widest M8 at the wide-metal spacing fill the strip's height. VDD_AON takes three
+# of every five, because VSS also reaches the strip on the M9 straps from the bumps over the
+# slices, while VDD_AON has only the strip's own row of bumps.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 15.0 -offset [expr {$strip_bottom - $core_y0 + 2.34}] \
+  -nets {VDD_AON VSS VDD_AON VDD_AON VSS}
 
 # Lay the strip's M9 under the bump pads
 lassign [m9_stripe_settings $outline VDD_AON] m9_offset m9_nets
@@ -157,12 +185,13 @@ add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 # Register files
 # Their M4 rails meet M5 straps of their own every 1.08 um, which climb to the strip's M8. The
-# straps are 0.312 um wide for a third column of cuts, and the stacks keep two rows of cuts, so
-# the M6 tracks over the macros stay open for the crossing. The halo is 2 um on the pin edge and
-# none on the back edge, where the strip's M5 passes between two macros 4.6 um apart.
+# straps are 0.408 um wide, the widest pair that fits the pitch, for a fourth column of cuts. The
+# stacks keep two rows of cuts, so the M6 tracks over the macros stay open for the crossing. The
+# halo is 2 um on the pin edge and none on the back edge, where the strip's M5 passes between two
+# macros 4.6 um apart.
 foreach {grid orient halo} {regfiles_r0 R0 {2.0 2.0 0.0 2.0} regfiles_my MY {0.0 2.0 2.0 2.0}} {
   define_pdn_grid -name $grid -macro -cells fakeregfile_64x64 -orient $orient -voltage_domains CORE -halo $halo
-  add_pdn_stripe -grid $grid -layer M5 -width 0.312 -spacing 0.072 -pitch 1.08 -offset 0.5
+  add_pdn_stripe -grid $grid -layer M5 -width 0.408 -spacing 0.072 -pitch 1.08 -offset 0.5
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
 }
