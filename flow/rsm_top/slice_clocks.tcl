@@ -168,11 +168,11 @@ proc link_arrivals {} {
   }
   return $result
 }
-set links [link_arrivals]
-
-# Give how late the earliest slice pin is at FF against its link registers
-proc lateness_ff { gates links insertion } {
-  set late ""
+# Give each slice's clk pin error against its link registers less the slice's insertion
+# The result maps each slice to its errors at SS and FF. A positive error is a late slice.
+proc slice_errors { gates insertion } {
+  set links [link_arrivals]
+  set result [dict create]
   foreach entry $gates {
     set slice_name [lindex $entry 0]
     set index [string index $slice_name end]
@@ -180,54 +180,64 @@ proc lateness_ff { gates links insertion } {
       utl::error FLW 952 "no link registers found for $slice_name"
     }
     lassign [dict get $links $index] count slow fast
-    set error [expr { [get_property [get_pins $slice_name/clk] arrival_min_rise] - ($fast / $count - [dict get $insertion fast]) }]
-    if { $late eq "" || $error < $late } {
-      set late $error
-    }
+    set pin [get_pins $slice_name/clk]
+    dict set result $slice_name [list \
+      [expr { [get_property $pin arrival_max_rise] - ($slow / $count - [dict get $insertion slow]) }] \
+      [expr { [get_property $pin arrival_min_rise] - ($fast / $count - [dict get $insertion fast]) }]]
   }
-  return $late
+  return $result
 }
 
-# Give the error of a slice's clk pin against its target at each corner
-proc pin_errors { slice_name targets } {
-  set pin [get_pins $slice_name/clk]
-  return [list [expr { [get_property $pin arrival_max_rise] - [lindex $targets 0] }] \
-    [expr { [get_property $pin arrival_min_rise] - [lindex $targets 1] }]]
+# Correct the errors by the global route's
+# The placement estimate put the top's tree 57 ps earlier at SS than the global route's
+# parasitics did in a trial, while the trunk came out 9 ps faster. Each slice's errors are
+# therefore corrected by the difference that one global route of the tree as built gives. The
+# delay cells below change only a few nets, so placement estimates carry their effect.
+estimate_parasitics -placement
+set placed_errors [slice_errors $gates $insertion]
+global_route -allow_congestion -congestion_iterations 10
+estimate_parasitics -global_routing
+set routed_errors [slice_errors $gates $insertion]
+set offsets [dict create]
+foreach entry $gates {
+  set slice_name [lindex $entry 0]
+  dict set offsets $slice_name [lmap routed [dict get $routed_errors $slice_name] placed [dict get $placed_errors $slice_name] {
+    expr { $routed - $placed }
+  }]
+  puts [format "Slice %s: clk pin %+.1f / %+.1f ps off its link registers on the global route, %+.1f / %+.1f ps on placement (SS / FF)" \
+    $slice_name {*}[dict get $routed_errors $slice_name] {*}[dict get $placed_errors $slice_name]]
+}
+estimate_parasitics -placement
+
+# Give the corrected errors
+proc corrected_errors { gates insertion offsets } {
+  set result [dict create]
+  dict for {slice_name errors} [slice_errors $gates $insertion] {
+    dict set result $slice_name [lmap error $errors offset [dict get $offsets $slice_name] { expr { $error + $offset } }]
+  }
+  return $result
 }
 
-# Give the worse of the hold and setup slacks at a slice's signal pins
-# Hold is judged at FF and setup at SS, as the session holds both corners. The traversal inputs
-# count for setup only, because their hold is mended by their port buffers below.
-proc boundary_slack { slice_name } {
-  set worst ""
-  foreach pin [get_pins $slice_name/* -filter "direction != internal"] {
-    set port [get_property $pin lib_pin_name]
-    if { $port eq "clk" } {
-      continue
-    }
-    set properties [expr { [string match trv_* $port] ? "slack_max" : "slack_min slack_max" }]
-    foreach property $properties {
-      set slack [get_property $pin $property]
-      if { $slack ne "" && $slack ne "INFINITY" && ($worst eq "" || $slack < $worst) } {
-        set worst $slack
-      }
+# Give the FF error of the earliest slice
+proc earliest_ff { errors } {
+  set earliest ""
+  dict for {slice_name pair} $errors {
+    set error [lindex $pair 1]
+    if { $earliest eq "" || $error < $earliest } {
+      set earliest $error
     }
   }
-  if { $worst eq "" } {
-    utl::error FLW 953 "no timed signal pin on $slice_name"
-  }
-  return $worst
+  return $earliest
 }
 
 # Delay the top's own tree where the trunk cannot reach the slices in time
 # The top's registers must be clocked no earlier than the slices' own, which lie behind the trunk
-# (about 220 ps at SS to four gates spread over 430 um, the gate included) and the slice's tree
-# (about 200 to 260 ps). A top tree built for its own sinks alone reached the link registers
-# 375 ps after the port in a trial, 80 ps too early at SS and 70 ps at FF. Delay cells at the
-# root of the top's tree then move every top register later together. They are chosen by the
-# FF error, where the boundary's hold is decided, because setup at SS has hundreds of
-# picoseconds to spare on the boundary's short paths. A cell is added only where it leaves the
-# slices' pins at most 5 ps early.
+# (about 240 ps at SS to four gates spread over 430 um, the gate included) and the slice's tree
+# (about 200 to 260 ps). Balanced for its own sinks, the top's tree reached the link registers
+# after 485 ps on the square outline and after 375 ps in a trial of the 3:1 outline. Delay cells
+# at the root of the top's tree then move every top register later together. They are chosen by
+# the FF error, where the boundary's hold is decided, and a cell is added only where it leaves
+# every slice at most 5 ps early.
 set root_sinks {}
 foreach iterm [$root getITerms] {
   if { [[$iterm getInst] getName] ne "clkbuf_slice_trunk" } {
@@ -237,8 +247,8 @@ foreach iterm [$root getITerms] {
 lassign [[[lindex $root_sinks 0] getInst] getLocation] root_x root_y
 set root_masters [lmap name {HB4xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} { $db findMaster $name }]
 set root_cells {}
-set late [lateness_ff $gates $links $insertion]
-puts [format "Slice pins at FF: %+.1f ps against the link registers on the bare trunk" $late]
+set late [earliest_ff [corrected_errors $gates $insertion $offsets]]
+puts [format "Earliest slice pin at FF: %+.1f ps against its link registers on the bare trunk" $late]
 while { $late > 5.0 && [llength $root_cells] < 12 } {
   set name "clkbuf_top_root_delay[expr { [llength $root_cells] + 1 }]"
   set choice ""
@@ -249,7 +259,7 @@ while { $late > 5.0 && [llength $root_cells] < 12 } {
       $iterm connect $net
     }
     estimate_parasitics -placement
-    set trial [lateness_ff $gates [link_arrivals] $insertion]
+    set trial [earliest_ff [corrected_errors $gates $insertion $offsets]]
     if { $trial > -5.0 } {
       set choice $master
       set late $trial
@@ -271,30 +281,19 @@ while { $late > 5.0 && [llength $root_cells] < 12 } {
   set root [$block findNet "${name}_net"]
   lappend root_cells [$choice getName]
 }
-set links [link_arrivals]
-puts [format "Top tree root delay cells: %s, slice pins at FF %+.1f ps against the link registers" \
-  [expr { [llength $root_cells] ? [join $root_cells] : "none" }] [lateness_ff $gates $links $insertion]]
+puts "Top tree root delay cells: [expr { [llength $root_cells] ? [join $root_cells] : "none" }]"
 
-# Delay each slice's clock to its link registers
-# With the root delay in, the earliest slice reaches its link registers within 5 ps at FF, and
-# delay cells beside each gate make up the rest for the others. The boundary's
-# registers are not clocked together at SS and FF by any one delay: the slice's own tree is 0.60
-# as fast at FF as at SS and the top's 0.51. A cell is added while it raises the worse of the
-# boundary's hold (FF) and setup (SS) slacks, and each step takes the cell of the list that raises
-# it most. The regular threshold cells slow down most at SS.
-set delay_masters [lmap name {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_SL} { $db findMaster $name }]
+# Delay each early slice's clock to its link registers
+# Delay cells beside a gate move one slice later. A cell is added while the slice is more than
+# 5 ps early at FF, and only where it leaves the slice at most 5 ps late there.
+set delay_masters [lmap name {HB2xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL} { $db findMaster $name }]
 foreach entry $gates {
   lassign $entry slice_name gate
-  set index [string index $slice_name end]
-  lassign [dict get $links $index] count slow fast
-  set means [list [expr { $slow / $count }] [expr { $fast / $count }]]
-  set targets [lmap corner {slow fast} mean $means { expr { $mean - [dict get $insertion $corner] } }]
   set clock_pin [$gate findITerm CLK]
   lassign [$gate getLocation] x y
   set added {}
-  set best [boundary_slack $slice_name]
-  puts [format "Slice %s: worse boundary slack %.1f ps on the bare trunk" $slice_name $best]
-  while { [llength $added] < 16 } {
+  set errors [dict get [corrected_errors $gates $insertion $offsets] $slice_name]
+  while { [lindex $errors 1] < -5.0 && [llength $added] < 12 } {
     set input [$clock_pin getNet]
     set name "clkbuf_slice_[string map {u_ {}} $slice_name]_delay[expr { [llength $added] + 1 }]"
     set choice ""
@@ -303,10 +302,11 @@ foreach entry $gates {
       $clock_pin disconnect
       $clock_pin connect $net
       estimate_parasitics -placement
-      set slack [boundary_slack $slice_name]
-      if { $slack > $best + 0.5 } {
-        set best $slack
+      set trial [dict get [corrected_errors $gates $insertion $offsets] $slice_name]
+      if { [lindex $trial 1] < 5.0 } {
         set choice $master
+        set errors $trial
+        break
       }
 
       # Take the trial cell out again
@@ -319,15 +319,10 @@ foreach entry $gates {
       estimate_parasitics -placement
       break
     }
-    set net [trunk_buffer $block $choice $name $x $y $input]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    estimate_parasitics -placement
     lappend added [$choice getName]
   }
-  set errors [pin_errors $slice_name $targets]
-  puts [format "Slice %s: worse boundary slack %.1f ps, link registers %.1f / %.1f ps, clk pin %+.1f / %+.1f ps off zero skew (SS / FF), delay cells: %s" \
-    $slice_name $best {*}$means {*}$errors [expr { [llength $added] ? [join $added] : "none" }]]
+  puts [format "Slice %s: clk pin %+.1f / %+.1f ps off its link registers (SS / FF, global route corrected), delay cells: %s" \
+    $slice_name {*}$errors [expr { [llength $added] ? [join $added] : "none" }]]
 }
 
 # Slow the port buffers of hold-bound slice inputs

@@ -22,8 +22,8 @@ placed database:
    (--only power,ir on a placed database)  error run: extraction found no routed net
 
 The ratio is taken on the next routed top. The older estimate, with 30 mW of cells spread by
-area, read within 1% of sign-off's VSS figure on the first routed top (record *Top, balance
-buffers and strip grid*), but it is a different method.
+area, read within 1% of sign-off's VSS figure on the first routed top (record *Top, clock
+balance, port buffers, power vias and the strip grid*), but it is a different method.
 
 What carries the drop
 ---------------------
