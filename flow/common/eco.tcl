@@ -92,6 +92,16 @@ proc swap_paths {kind target floor} {
         lappend cells [$inst getName]
       }
     }
+
+    # Take the clock gate of a gating check too
+    # Its setup time falls with a faster flavour: 75.7 ps for ICGx1_ASAP7_75t_R on the last
+    # slice's only failing path, where every other cell was already of the fastest flavour.
+    if {$kind eq "max"} {
+      set gate [sta::sta_to_db_inst [get_cells -quiet -of_objects [lindex $pins 0]]]
+      if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+        set cells [linsert $cells 0 [$gate getName]]
+      }
+    }
     lappend work [list [lindex $pins 0] $cells]
   }
 
