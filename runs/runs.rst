@@ -289,3 +289,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - not run
      - not recorded
+   * - Top, trial E, trunk tuned on global-route-corrected errors (63b9cd4, trial C's placement)
+     - top, global route
+     - not counted
+     - -5.9 (global route, 10 ps margin)
+     - -5.9
+     - -22.5 (global route)
+     - 0
+     - not run
+     - not recorded

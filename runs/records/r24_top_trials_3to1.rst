@@ -138,3 +138,34 @@ stage tuned the root delay on placement estimates. The tuning now corrects each 
 the difference that one global route of the built tree gives. With the routed slice's views the
 slice's own insertion grows by about 65 ps at SS and 40 ps at FF, which moves the skew the other
 way, so the root delay and trim are judged again on those views.
+
+Trial E: tuning corrected by one global route
+---------------------------------------------
+
+The tree stage now routes the built tree globally once and corrects each slice's error by the
+difference between the two parasitics. From the same placement as trial C:
+
+.. code-block:: text
+
+   Slice u_slice0: clk pin -0.1 / +12.3 ps off its link registers on the global route, +80.2 / +67.2 ps on placement (SS / FF)
+   Slice u_slice1: clk pin -73.2 / -31.2 ps off its link registers on the global route, +63.4 / +61.5 ps on placement (SS / FF)
+   Earliest slice pin at FF: -31.2 ps against its link registers on the bare trunk
+   Top tree root delay cells: none
+
+No root delay was needed, and the inner slices took delay cells. On the global route after its
+repair (no overflow, setup -5.9 ps at one clock gate enable, hold -22.5 ps at one link register)
+the clock report read:
+
+============ ================== ==================
+Slice        skew at SS (ps)    skew at FF (ps)
+============ ================== ==================
+u_slice0     -6.8               +10.4
+u_slice1     -53.1              -14.8
+u_slice2     -27.4              -1.8
+u_slice3     -9.6               +2.8
+============ ================== ==================
+
+against -100 to -185 ps at SS and -40 to -77 ps at FF in trial C. The delay cells chosen for
+``u_slice1`` did not survive to the global route (its pin is reached with ``u_slice0``'s), which
+is not yet traced. The link registers' clock slew is still open: 332 ps at SS on one leaf behind
+a link register clock gate, 51 pins above 60 ps.
