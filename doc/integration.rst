@@ -11,13 +11,13 @@ west edge. The ports and registers are specified in *Vinca-RSM Interface*, and t
 *Vinca-RSM Specification*.
 
 The design is not signed off. Its open items stand in ``signoff/pending``, and the README gives
-the targets against the measured results. The slice outline has just changed to 139.104 x
-115.56 µm so that the block comes out at about 3:1. The slice is being rebuilt on that outline,
-and the top has not been routed on it. Every measured figure below therefore comes from a run on
-the earlier outline (slice 126.468 x 126.9 µm, block 524.448 x 203.31 µm) and names that run by
-its record title, or by its row in the runs table. Figures for the new outline are computed from
-the flow's scripts and say so, and any other figure of the new outline is marked as not yet
-measured.
+the targets against the measured results. The slice has been rebuilt on its 139.104 x 115.56 µm
+outline, which gives a block of about 3:1, and passes its whole sign-off run (run record *Slice,
+reshaped for the 3:1 block*). The top has not yet been routed on that slice. The top's measured
+figures below therefore come from a run on the earlier outline (slice 126.468 x 126.9 µm, block
+524.448 x 203.31 µm) and name that run by its record title or its row in the runs table. Figures
+for the block's new outline are computed from the flow's scripts and say so, and any other figure
+of the new outline is marked as not yet measured.
 
 
 Outline and orientation
@@ -279,13 +279,16 @@ Clock    Pin                ``func``,   ``shift`` Reaches
 
 Each slice clock gate is fed from the ``clk`` port through a trunk of its own, so that the slice's
 ``clk`` pin is reached ahead of the top's link registers by the slice's own insertion delay. The
-figures below are the latest in the run records, and none comes from the current outline. The
-slice's are the midpoint of the earliest and latest clock tree path of its timing model. The top's
+figures below are the latest in the run records, and only the first row comes from the current
+outline. The other slice rows are the midpoint of the earliest and latest clock tree path of its timing model. The top's
 are arrivals from its clock pins after the clock tree stage, on placement parasitics.
 
 =========================== ============== ============== ==========================================
 Point                       SS (ps)        FF (ps)        Run
 =========================== ============== ============== ==========================================
+slice, routed, 3:1 outline  280.8          160.5          *Slice, reshaped for the 3:1 block*
+                                                          (mean register arrival from the
+                                                          ``clk`` pin, sign-off; 203.9 at TT)
 slice, routed               261            not recorded   *Top, trial build to global route*,
                                                           section On the routed slice's views
                                                           (slice of c713bae)
@@ -300,8 +303,7 @@ top, chain 18 on ``pclk``   not recorded   50.1 to 124.0  *Top, strip grid, scan
                                                           slice clock trunk* (2fa4128)
 =========================== ============== ============== ==========================================
 
-No typical-corner figure is recorded at either level, and the top has no insertion delay measured
-on a routed database.
+The top has no insertion delay measured on a routed database of the current outline.
 
 The port budgets count from the mean clock arrival at the block's port registers, not from the
 ``clk`` pin. You therefore clock the traversal pipeline's and the L1's interface registers at that

@@ -298,3 +298,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - not run
      - not recorded
+   * - Slice, reshaped for the 3:1 block (a912598)
+     - slice, routed, GDS, whole sign-off (PASS)
+     - 45,943
+     - +4.1 (sign-off; -14.1 before the ECO)
+     - 0
+     - +1.6
+     - 0
+     - 0 beyond stock rules
+     - 6,713.2 cells with taps (55.6%)

@@ -9,88 +9,86 @@ files, and holds the APB registers, the power sequencer and the isolation clamps
 
 ![rsm_slice routed](runs/pictures/rsm_slice_routed.png)
 
-The picture shows one stack slice after routing (run at commit c713bae): the four SRAM banks on
+The picture shows one stack slice after routing (run at commit a912598): the four SRAM banks on
 its west and east edges with their pins facing the logic, the traversal pins along the south
-edge and the pins to the spill engine along the north edge. The top after its clock tree is in
-`runs/pictures/rsm_top_cts.png` (commit dd29796).
+edge and the pins to the spill engine along the north edge. The slice is 139.104 x 115.56 µm,
+shaped so that four slices in a row with the always-on strip above make a block of 574.56 x
+191.97 µm (2.99:1). The last routed top, on the earlier square slice, is in
+`runs/pictures/rsm_top_routed.png` (commit 2fa4128).
 
 ## Targets and results
 
-The design is **not signed off**. Each figure below names its run, with the commit of that run's
-settings (records in `runs/records`, table in `runs/runs.rst`). The RTL is frozen at commit
-ca567fb: a later RTL change needs a reason from a report, a review or a failing test. One change
-since, for the gate-level simulation from random starts, makes the slice reset follow the
-synchronized rst_n at once.
+The design is **not signed off**: the slice passes its whole sign-off run, and the top has not
+yet been rebuilt on it. Each figure below names its run, with the commit of that run's settings
+(records in `runs/records`, table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`). The
+RTL is frozen at commit ca567fb; one change since makes the slice reset follow the synchronized
+rst_n at once, for the gate-level simulation from random starts.
 
-The slice's last complete run is its rebuild from the synthesis that keeps memory words and read
-registers (record *Slice, rebuilt from the synthesis that keeps memory words and read registers*,
-settings of c713bae): routed with no violation, and a whole sign-off run that passed 27 checks,
-`rtl` among them for the first time, and failed `drc` on two M4.AUX.3 markers at one grown
-bank power via pad. The miss is listed in `signoff/pending` with its cause.
+The slice was rebuilt from synthesis on its 3:1 outline (record *Slice, reshaped for the 3:1
+block*, settings of a912598): routed with no violation in six passes, and its whole sign-off run
+with `--record` gives **SIGNOFF PASS** at `rsm_slice`. Its drc miss of the last run is mended by
+covering each bank supply pin with one M4 shape as tall as the grown via pads.
 
-The top's last complete run is its first routed database (settings of 2fa4128), taken through
-the ECO stage again with the port-buffer band's fill cells on VDD_RT and through the whole
-sign-off command (record *Top, whole sign-off run on the ECO database*): **SIGNOFF FAIL**, 20
-checks passed, and electrical, slack, clocks, IR, DRC, levels and record missed, each listed in
-`signoff/pending` with its figure and cause. The fixes found from that run are in the flow:
-port nets kept through placement (58a4417), no pin swaps in placement repair (160ff14), a tree
-that balances the top's own clock gates (f846152), a slice clock trunk timed against the link
-registers (f452829), a step that brings the port registers near their mean clock arrival
-(4df5151), grown power via pads (c713bae) and a denser strip grid (2f082ba). Trial builds to
-global route on views of the rebuilt slice's clock tree stage (record *Top, trial build to
-global route*) met setup with no overflow and put every port register within 36.8 ps of the
-mean (limit 55.6 ps), with hold at -21.6 ps on a few AXI port registers still open. The top is
-being rebuilt to GDS on the routed slice's views.
-
-![rsm_top routed](runs/pictures/rsm_top_routed.png)
+The top's last complete run is still its first routed database on the square slice (settings of
+2fa4128, record *Top, whole sign-off run on the ECO database*): SIGNOFF FAIL, with electrical,
+slack, clocks, IR, DRC, levels and record listed in `signoff/pending`. On the 3:1 outline the top
+has been built to global route in trials on the new slice's tree-stage views (record *Top, trial
+builds on the 3:1 outline*): no overflow, the slice clock trunk built as an H-tree that reaches
+the four slice pins within 1.1 ps of each other, and, with the trunk tuned on errors corrected by
+one global route, each slice within 15 ps of its link registers at FF. Open there: the clock slew
+of the leaves behind the link registers' clock gates (up to 332 ps), a few picoseconds of setup
+and hold at global route, and the whole top on the passing slice's views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +2.4 ps; top +2.2 ps in `func`, met in `iso` and `shift` | Slice, rebuilt (c713bae); Top, whole sign-off run (2fa4128) |
-| Hold at FF | >= 0 | slice +3.2 ps; top **-16.9 ps** in `func` (scan input and far-slice traversal inputs), **-52.9 ps** (SS) and **-39.7 ps** (FF) in `iso` | as above |
-| Slice utilization | 56% | 55.5% routed | `scripts/check_floorplan.tcl` (c713bae) |
-| Top channels | 10 um at most | 5.292 um between slices, 5.130 um to the strip | `scripts/check_channels.tcl` (2fa4128) |
-| SLVT share | 35% at most at each level | slice 11.2%, top 5.1% | `scripts/check_slvt.tcl` (c713bae; 2fa4128) |
-| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.245% VDD, 0.255% VSS; top **VDD_AON 2.997%**, **VSS 2.674%**, VDD_RT within its limit; PSM estimate with the grid of 2f082ba: VDD_AON 1.82%, VSS 1.61% (estimate) | sign-off (c713bae; 2fa4128); estimate on the placed top |
-| Power on the workload's peak | none set | slice 33.3 mW, top 64.3 mW | sign-off (c713bae; 2fa4128) |
+| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +4.1 ps; top +2.2 ps in `func` (square outline) | sign-off (a912598; 2fa4128) |
+| Hold at FF | >= 0 | slice +1.6 ps; top **-16.9 ps** in `func`, **-52.9 ps** (SS) and **-39.7 ps** (FF) in `iso` (square outline) | as above |
+| Outline | about 3:1; slice at most 16,200 µm², top at most 111,000 µm² | slice 139.104 x 115.56 µm = 16,075 µm²; block 574.56 x 191.97 µm = 110,298 µm², 2.99:1 | sign-off goals (a912598); `scripts/check_floorplan.tcl` |
+| Slice utilization | 56% | 55.6% routed (61.3% cells and macros over the core) | `scripts/check_floorplan.tcl` (a912598) |
+| Top channels | 10 µm at most | 5.184 µm between slices, 5.130 µm to the strip (computed on the 3:1 outline) | `flow/rsm_top/outline.tcl` |
+| SLVT share | 35% at most at each level | slice 11.4%, top 5.1% (square outline) | `scripts/check_slvt.tcl` (a912598; 2fa4128) |
+| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.316% (2.21 mV) on the full-rate push window; top on the square outline **VDD_AON 2.997%**, **VSS 2.674%**; PSM estimate of the new strip grid on a trial placement: VDD_AON 1.71%, VSS 1.69%, VDD_RT 0.74% (estimate, not calibrated) | sign-off (a912598; 2fa4128); record *Top, strip grid for the peak window (estimate)* |
+| Power on the peak window | none set | slice 32.6 mW on the full-rate push phase (8.000 operations and 1.000 W beats a cycle) | sign-off (a912598) |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
-| Throughput | 6 operations a cycle sustained | 6.337 | bench run `workload` (ca567fb) |
-| Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the routed top's final netlist | `scripts/check_clamps.tcl` (2fa4128) |
-| Four-state power-cycle simulation | no unknown always-on output | passes (POWER-CYCLE PASS) | `make power-cycle` (cad0be6) |
-| Scan shift through every chain | a pattern through each chain | passes on both final netlists: 4 chains of 1,820, 1,820, 1,820 and 1,819 flops in the slice (c713bae); the top's 3 chains (8,658 flops) with the slices' (2fa4128) | `scripts/scan_shift.sh` |
+| Throughput | 8 operations a cycle peak, 6 sustained | 8.000 in the conflict-free phase; 6.337 sustained | bench run `workload` (7fd976e) |
+| Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the routed top's final netlist (square outline) | `scripts/check_clamps.tcl` (2fa4128) |
+| Four-state power-cycle simulation | no unknown always-on output | passes (POWER-CYCLE PASS, 5.4 µs, 1,240 pushes and 1,744 pops after the cycle) | `make power-cycle` (7fd976e) |
+| Scan shift through every chain | a pattern through each chain | passes on the slice's final netlist (4 chains of 1,819 to 1,820 flops, a912598); the top's 3 chains with the slices' on the square outline (2fa4128) | `scripts/scan_shift.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage |
-| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,842 routed; top 44,256 routed | c713bae; 2fa4128 |
+| Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,943 routed; top 44,256 routed (square outline) | a912598; 2fa4128 |
 
-The IR maps in `runs/pictures` come from sign-off: the slice's VDD and VSS, red at its 3.36 mV
-limit, and the top's VDD_AON, VDD_RT and VSS, red at its 13.44 mV limit. The PSM estimates
-spread 30 mW of cells by area and take 32 mW a slice and 1.5 mW a register file; they are not
-sign-off figures.
+The IR maps in `runs/pictures` are from sign-off, the slice's from an earlier run (c713bae) and
+the top's from the square outline, red at each level's limit, and from the PSM estimate of the
+new strip grid (`rsm_top_ir_estimate_*.png`), which is not a sign-off figure. The design is about
+228,000 cell instances against the requirements' first estimate of about 111,000, because the
+slice's ports, replay queue and response buffers scale with the 128-bit operations and not with
+the slot count. Each slice has 48 slots, so the block holds 192 rays.
 
 ## What is closed and what is open
 
 Closed: the specification (*Vinca-RSM Specification* and *Vinca-RSM Interface*, in `doc/`), the
-review table (*Vinca-RSM Design Review*), the Murphi models of the spill protocol and the slice
-pipeline (`make model`), the RTL of both levels at full size (frozen), the top-level testbench
-with its reference model (all twelve runs pass, 100% line and branch coverage), mutants at both
-levels, constraints for every mode, clock-domain crossings, scan chains at both levels, the clamp
-netlist check, the four-state power-cycle simulation, and a routed database and GDS of each
-level with a whole sign-off run. Each of the project's own checks is seen to fail on a bad input
-(`make check-cases`, specification section *Own checks*).
+review table (*Vinca-RSM Design Review*, R1 to R19 and the second review's cases), the Murphi
+models of the spill protocol and the slice pipeline (`make model`), the RTL of both levels at full
+size (frozen), the top-level testbench with its reference model (all twelve runs pass, 100% line
+and branch coverage, a peak and a full-rate push phase, and the reset and commit cases of R15 and
+R16), mutants at both levels, constraints for every mode, clock-domain crossings, scan chains,
+the clamp netlist check, the four-state power-cycle simulation, and the slice: routed on its 3:1
+outline and signed off. Each of the project's own checks is seen to fail on a bad input
+(`make check-cases`, specification section *Own checks*). Integration notes are in
+*Vinca-RSM Integration Notes*.
 
 Open, each listed in `signoff/pending` where a sign-off check measures it:
 
-* The top's sign-off misses: port buffers and slew (electrical), hold in `func` and `iso`,
-  port-register clock skew, IR on VDD_AON and VSS, 198 DRC markers (M4.W.3) at the slices' bank
-  power vias, levels (the slice views it was built with have no passing run) and record. Their
-  fixes are in the flow and not yet through a routed top.
-* The slice's `drc`: two M4.AUX.3 markers where a grown bank power via pad meets the bank's
-  supply pin (the pad growth that mends M4.W.3 at the top).
-* Three surviving mutants in the slice (replay queue free-entry logic, refill stage's
-  `staged_applied`), above the mutant check's bar but without a test that catches them.
-* Hold at global route on a few AXI port registers of the trial top (-21.6 ps), and, on the
-  routed slice's views, the slice trunk reaching the two outer slices about 40 ps later than their
-  link registers ask for (record *Top, trial build to global route*).
+* The top on the 3:1 outline and the passing slice's views, to GDS and through its whole sign-off
+  run. Until then the top's rows in `signoff/pending` carry the square outline's figures.
+* Top clock slew: the leaves behind the link registers' clock gates reached 143 to 332 ps on the
+  trials' global routes (limit 60 ps at TT).
+* Top IR: the new grid's estimate is not yet calibrated against sign-off, which measures IR only
+  on a routed top.
 * Flat timing across both levels has not given a result on a routed top yet.
+* Three surviving slice mutants, argued equivalent in use (record *Slice, the three surviving
+  mutants*), and a test gap found with them: no run holds an applied operation in the replay
+  queue for a whole refill round trip.
 * The design is larger than planned: about 46,000 cells per slice and 44,000 in the top, against
   the plan's 24,000 and 15,000.
 
@@ -110,6 +108,8 @@ OpenROAD-flow-scripts installs it.
 | `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the UPF |
 | `make power-cycle`, `make clamp-check` | the four-state power-cycle simulation and the clamp netlist check |
 | `make bumps` | the bump map and the IR sources of both levels, from the slice's LEF |
+| `make top-clock-report` | clock insertion, skew and slew at the slice pins and the port registers, each mode and corner (`CLOCK_REPORT_ODB`, `CLOCK_GLOBAL_ROUTE=1` for a global route's parasitics) |
+| `make top-ir-estimate` | a PSM estimate of the top's static IR drop on each net from the bump map (`IR_ESTIMATE_ODB`) |
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
 | `make slice-final`, `make top-final` | each level's flow to GDS |
 | `make images` | pictures of the placed and routed levels |
