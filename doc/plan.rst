@@ -975,17 +975,20 @@ outline*). The trunk's nets are routed at twice the width and spacing, and the g
 keeps the clock's inner nets on M5 to M7.
 
 The top's registers must be clocked together with the slices' registers, which lie behind the
-trunk (about 265 ps at SS and 145 ps at FF to the pins, on placement parasitics) and the slice's
-own tree (about 195 to 260 ps at SS, 113 to 160 ps at FF). The strip therefore needs an insertion
-delay of about 460 to 520 ps at SS. A tree that the builder balances for the top's own sinks
-reached the link registers after 485 ps on the square outline but after only 375 ps in a trial
-of the 3:1 outline, so its insertion is not a figure that the flow can rely on. Delay cells at
-the root of the top's tree make up the difference. They are chosen at FF, where the boundary's hold is decided:
-the slices' pins must not be reached more than 5 ps before the link registers less the slice's
-insertion. The cells' delay grows about twice as much from FF to SS as the trunk's wires do, so
-the slices then clock about 50 ps ahead of the link registers at SS, which the boundary's short
-paths absorb in setup. Delay cells beside a gate can still move one slice later, and are taken
-only where they raise the worse of the boundary's hold at FF and setup at SS.
+trunk (about 240 to 260 ps at SS and 130 to 145 ps at FF to the pins) and the slice's own tree
+(280.8 ps at SS and 160.5 ps at FF in the routed 3:1 slice, run record *Slice, reshaped for the 3:1
+block*). The strip therefore needs an insertion delay of about 500 ps at SS to its link
+registers. A tree that the builder balances for the top's own sinks reached them after 485 ps on
+the square outline but after only 375 ps on placement estimates in a trial of the 3:1 outline, so
+its insertion is not a figure that the flow can rely on. Once the trunk is built, the tree stage
+compares each slice's pin with its link registers less the slice's insertion at SS and FF. The
+placement estimate put the top's tree about 57 ps earlier at SS than the global route did, so
+the stage routes the built tree globally once and corrects each slice's error by the difference.
+Delay cells at the root of the top's tree then move every top register later together, where all
+four slices would otherwise be late, and delay cells beside a gate move one slice later. Both are
+chosen at FF, where the boundary's hold is decided, to bring each slice within 5 ps; setup at SS
+has hundreds of picoseconds to spare on the boundary's short paths. In trial E each slice came out
+within 15 ps of its link registers at FF on the global route.
 
 The boundary's hold margin must cover OCV on the clock paths that the two levels do not share,
 about 5% of each side's insertion, 25 ps at FF. A traversal input that still misses the hold
