@@ -89,7 +89,6 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/ports.tcl
 # cells are connected to their supplies before its database is written.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export SCAN_CHAINS = clk 16 2 pclk 18 1
-export PRE_RESIZE_TCL = $(TOP_FLOW)/clamps_keep.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 # A clamp's slice input is a held net, so repair may neither swap a clamp's pins nor clone it.
 # It may still resize the clamps and buffer their shared enable.
