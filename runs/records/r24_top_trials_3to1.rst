@@ -29,7 +29,9 @@ What the outline broke
      - routability mode off; the trial then routed globally with no overflow
    * - detailed placement
      - ``DPL-0033``: a clamp upsized in place overlapped its fixed neighbour
-     - clamps kept from resizing in placement repair (e7c3407)
+     - clamps kept from resizing in placement repair (e7c3407); on the signed-off slice's views
+       that stopped repair from buffering a net into a clamp (``RSZ-3006``), so only clamps that
+       overlap a neighbour after repair now go to the legalizer (e0bf53e)
 
 Flow constraints
 ----------------
