@@ -307,3 +307,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 0 beyond stock rules
      - 6,713.2 cells with taps (55.6%)
+   * - Top, rebuilt on the signed-off slice's views (e0bf53e)
+     - top, global route (detailed route cut off)
+     - not counted
+     - +2.2 (global route, 10 ps margin)
+     - 0.0
+     - +5.0 (global route)
+     - 0
+     - not run
+     - not recorded
