@@ -35,9 +35,12 @@ slack, clocks, IR, DRC, levels and record listed in `signoff/pending`. On the 3:
 has been built to global route in trials on the new slice's tree-stage views (record *Top, trial
 builds on the 3:1 outline*): no overflow, the slice clock trunk built as an H-tree that reaches
 the four slice pins within 1.1 ps of each other, and, with the trunk tuned on errors corrected by
-one global route, each slice within 15 ps of its link registers at FF. Open there: the clock slew
-of the leaves behind the link registers' clock gates (up to 332 ps), a few picoseconds of setup
-and hold at global route, and the whole top on the passing slice's views.
+one global route, each slice within 15 ps of its link registers at FF. Rebuilt from synthesis on
+the passing slice's views (record *Top, rebuilt on the signed-off slice's views, to global
+route*, settings of e0bf53e), the top routed globally with no overflow, setup +2.2 ps and hold
++5.0 ps, and every slice within 34 ps of its link registers at SS and 18 ps at FF. Open there: the
+clock slew of the leaves behind the link registers' clock gates (200 ps at TT), seven port
+registers beyond the skew bound, and detailed routing, GDS and the whole sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
