@@ -33,9 +33,10 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # Stage inputs
-# The slice abstract is an input of every stage from synthesis on.
+# The slice abstract is an input of every stage from synthesis on. Of this file's own settings,
+# the barred cells and the thread count shape the results, and they are hashed by themselves.
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_SETTINGS = flow/rsm_top/config.mk flow/rsm_top.mk constraints/rsm_top/flow.sdc constraints/rsm_top/func.sdc
+TOP_SETTINGS = flow/rsm_top/config.mk constraints/rsm_top/flow.sdc constraints/rsm_top/func.sdc
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SETTINGS) flow/common/synth.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) flow/common/scan_swap.tcl scripts/bump_map.tcl $(addprefix flow/rsm_top/,outline.tcl \
   floorplan.tcl macros.tcl tapcell.tcl pdn.tcl pdn_post.tcl supplies.tcl) flow/common/macro_pin_covers.tcl
@@ -44,7 +45,7 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/common/scan_stitch.tcl flow/common/scan_
 TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl \
   $(addprefix flow/rsm_top/,cts_pre.tcl cts_post.tcl slice_clocks.tcl port_clocks.tcl reconnect.tcl supplies.tcl)
-TOP_ROUTE_INPUTS = flow/rsm_top/route.mk flow/rsm_top/grt_pre.tcl
+TOP_ROUTE_INPUTS = flow/rsm_top/route.mk flow/rsm_top/grt_pre.tcl $(addprefix flow/rsm_top/,clock_eco.tcl drt_pre.tcl reconnect.tcl supplies.tcl)
 TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl flow/rsm_top/fill_supplies.tcl \
   flow/common/power_vias.tcl $(TOP_SLICE_GDS)
 
@@ -144,7 +145,7 @@ top-clock-report:
 	    CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE) \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	    > $(CLOCK_REPORTS)/$${mode}_$${corner}.log 2>&1 || { tail -5 $(CLOCK_REPORTS)/$${mode}_$${corner}.log; exit 1; }; \
-	  grep -E '^(Clock arrivals|Top registers|Register clock|Port registers|Slice)' $(CLOCK_REPORTS)/$${mode}_$${corner}.log; \
+	  grep -E '^(Clock arrivals|Top registers|Register clock|Macro clock|Port registers|  port register|Slice)' $(CLOCK_REPORTS)/$${mode}_$${corner}.log; \
 	done; done
 
 # Estimate the static IR drop of each supply net from the bumps, on the placed top or another database

@@ -64,12 +64,25 @@ foreach kind {min max} {
 }
 lassign $insertion insertion_min insertion_max
 set insertion_mid [expr { ($insertion_min + $insertion_max) / 2.0 }]
+# A slice's registers are its clk pin's arrival plus the model's insertion: the late one at SS and
+# TT, the early one at FF
+set slice_insertion [expr { $corner eq "fast" ? $insertion_min : $insertion_max }]
+
+# The arrival at a port register, a slice's registers counted behind its clk pin
+proc register_arrival { pin } {
+  global slice_insertion
+  set value [arrival $pin]
+  if { $value ne "" && [get_property [get_cells -of_objects $pin] ref_name] eq "rsm_slice" } {
+    set value [expr { $value + $slice_insertion }]
+  }
+  return $value
+}
 
 # Summarize a set of clock pins
 proc summary { pins } {
   set values {}
   foreach pin $pins {
-    set value [arrival $pin]
+    set value [register_arrival $pin]
     if { $value ne "" } {
       lappend values $value
     }
@@ -111,6 +124,31 @@ foreach pin $register_pins {
 }
 puts [format "Register clock slew: worst %.1f ps at %s, %d pins above 60 ps" $worst_slew $worst_pin $slow_pins]
 
+# Report the worst clock slew at a macro
+# The register files' clock pins are clock pins too, and sign-off's slew bound covers them.
+set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock"]
+if { [llength $macro_pins] == 0 } {
+  puts "clock-report: no macro clock pin"
+  exit 1
+}
+set worst_slew 0.0
+set worst_pin ""
+set slow_pins 0
+foreach pin $macro_pins {
+  set slew [get_property $pin slew_max_rise]
+  if { ![string is double -strict $slew] } {
+    continue
+  }
+  if { $slew > $worst_slew } {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if { $slew > 60.0 } {
+    incr slow_pins
+  }
+}
+puts [format "Macro clock slew: worst %.1f ps at %s, %d of %d pins above 60 ps" $worst_slew $worst_pin $slow_pins [llength $macro_pins]]
+
 # Report the port registers
 # They are the top's registers in the fanout of an input or the fanin of an output, the scan
 # ports aside, as sign-off counts them.
@@ -133,7 +171,8 @@ foreach clock {clk pclk} {
   set pins {}
   foreach cell $port_cells {
     foreach pin [get_pins -of_objects [get_cells $cell] -filter "is_clock"] {
-      if { [get_name [lindex [get_property $pin clocks] 0]] eq $clock } {
+      set pin_clocks [get_property $pin clocks]
+      if { [llength $pin_clocks] > 0 && [get_name [lindex $pin_clocks 0]] eq $clock } {
         lappend pins $pin
       }
     }
@@ -146,9 +185,10 @@ foreach clock {clk pclk} {
   lassign $result count mean low high
   set over 0
   foreach pin $pins {
-    set value [arrival $pin]
+    set value [register_arrival $pin]
     if { $value ne "" && abs($value - $mean) > $limit } {
       incr over
+      puts [format "  port register beyond the bound: %s at %+.1f ps" [get_full_name $pin] [expr { $value - $mean }]]
     }
   }
   puts [format "Port registers on %s: %d, mean %.1f ps, from %+.1f to %+.1f ps about it, %d beyond %.1f ps" \

@@ -18,6 +18,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # picoseconds worse.
 export HOLD_SLACK_MARGIN = 5
 
+# Clock repair on the global route
+# Leaf clock nets route on M2 and M3 where the tree was built for M5, and a few leaves and inner
+# nets span 60 to 140 um, so their pins exceed the clock slew bound once routed. After global
+# route and its repair, the step moves far registers to a nearer leaf of the same subtree or
+# gives far pins a buffer, sizes the register files' clock buffers, and routes the changed nets
+# again. The same change after detailed routing made the router route the whole top again.
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/clock_eco.tcl
+
+# Timing repair before detailed route
+# The clock repair changes the tree after the stage's own timing repair, so timing is repaired
+# once more on the database it writes.
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/drt_pre.tcl
+
 # Timing ECO
 # The fill cells of the port-buffer band join VDD_RT on the database the ECO writes. The first
 # routed top had 5,112 fill and decap cells there on VDD_AON, and sign-off's grid check failed.
