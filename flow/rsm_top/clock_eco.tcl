@@ -378,7 +378,8 @@ lassign [eco_survey $block $pin_bound $buffer_bound "after"] slow_nets
 # Sign-off holds every register on a port path within 55.6 ps of their mean arrival at each
 # corner. The tree stage brings them within 35 ps on placement parasitics, and global route moves
 # some further. Each port register more than 40 ps from the mean at SS moves to a leaf within
-# 40 um behind the same clock gate whose registers are clocked at least 10 ps nearer the mean.
+# 40 um behind the same clock gate whose registers are clocked at least 10 ps nearer the mean,
+# or, if it is late and there is none, to the net that feeds its own leaf buffer.
 set port_limit 40.0
 set leaf_reach [expr { 40 * $dbu }]
 set registers [dict create]
@@ -459,6 +460,17 @@ if { $spread > $port_limit } {
       if { abs($leaf_arrival - $mean) < $best_error } {
         set best $net
         set best_error [expr { abs($leaf_arrival - $mean) }]
+      }
+    }
+    if { $best eq "" && $arrival > $mean } {
+      # A late register with no nearer leaf moves up to the net that feeds its leaf buffer,
+      # which reaches it one buffer earlier
+      set leaf_driver [eco_driver [$clock_pin getNet]]
+      if { $leaf_driver ne "" && [eco_is_buffer [$leaf_driver getInst]] } {
+        set parent [[[$leaf_driver getInst] findITerm A] getNet]
+        if { $parent ne "NULL" && ![eco_kept $parent] } {
+          set best $parent
+        }
       }
     }
     if { $best eq "" } {
