@@ -1013,6 +1013,24 @@ more than 35 ps from the mean moves to a leaf within 40 um behind the same clock
 registers are clocked nearest the mean. An early register with no such leaf takes BUFx2 delay
 buffers on its clock pin instead. Timing is then repaired again.
 
+The tree is built for M5's wire resistance, but global route gives the clock's layer range (M4 to
+M7) only to the tree's inner nets, and the leaves route on M2 and M3 at two to two and a half
+times the resistance. The builder's sink clustering also leaves a few leaves and inner nets that
+span 60 to 140 µm, mostly behind the link registers' clock gates. On the global route of the top
+rebuilt on the signed-off slice, 43 register clock pins were above sign-off's 60 ps at TT (200 ps
+at worst), and the register files' clock pins, two 25 fF pins behind one BUFx4 each, reached
+85 ps. A repair step after global route therefore reads the clock pins' slew at SS from the global
+route's parasitics and holds register and macro clock pins to 50 ps and the tree's own buffer
+inputs to 120 ps. A register more than 25 µm from its leaf buffer moves to the nearest leaf of the
+same subtree and depth that has room, the far pins that are left get a buffer of their own at
+their centre, a slow net with no far pin has its driver sized up, and each register file's clock
+buffer is sized up until its pins meet the bound; three rounds at most. Port registers more than
+40 ps from the mean then move to a nearer leaf as at the tree stage, and a late one with none
+moves up to the net that feeds its own leaf buffer, one buffer earlier. Only the changed nets are
+routed again. Timing is repaired once more before detailed routing, on the database the step
+writes. The same change after detailed routing made the router route the whole top again (about
+four hours), so it is made on the global route.
+
 ``pclk`` enters at the west edge and reaches only the APB registers, the handshake and their
 synchronizers.
 

@@ -84,7 +84,8 @@ top-cts: top-place
 
 top-route: top-cts
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_HASHES)/cts.sha256,$(TOP_RESULTS)/5_route.odb,\
-	  do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  do-5_1_grt run RUN_SCRIPT=$(abspath flow/rsm_top/clock_eco.tcl) RUN_LOG_NAME_STEM=5_1_clock_eco \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO, the final database and report, and the GDS with the slices' layout merged
 top-final: top-route

@@ -1,4 +1,6 @@
 # Clock repair on the global route, before detailed routing
+# Run as a step of its own between global and detailed route (flow/rsm_top.mk). It reads the
+# global route's database and writes it back under the same name, which detailed route reads.
 #
 # Global route gives the clock layer range (M4 and up) to the tree's inner nets only, so the leaf
 # nets route on M2 and M3, while the tree was built for M5's wire resistance. The builder's sink
@@ -10,14 +12,17 @@
 # The step reads the slews at SS from the global route's parasitics and mends each clock net with
 # a pin above the bound:
 #  - a register far from its leaf buffer moves to the nearest leaf of the same subtree and depth;
-#  - the far pins of a net that is still too slow get a buffer of their own at their centre;
-#  - the driver of a slow net with no far pin is sized up, one size a round;
+#  - the far registers left get one buffer of their own at their centre;
+#  - the driver of a slow net with no far register is sized up, one size a round; the tree's
+#    own buffers never get a new level, which would unbalance their subtree.
 #  - the register files' clock buffers are sized up until their pins meet the bound.
 # Only the new and changed cells are legalized, and only the nets they touch are routed again.
 # It repeats until no pin is above the bound, three rounds at most. An ECO of this kind after
-# detailed routing made the router route the whole top again, so it runs here.
+# detailed routing made the router route the whole top again, so it runs before it.
 # The slice trunk, its delay cells and the slice clock gates' nets are left as they are.
 
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] supplies.tcl]
@@ -218,17 +223,26 @@ for { set round 1 } { $round <= 3 } { incr round } {
     set driver_xy [eco_xy $driver]
     set key [eco_root $net]
 
-    # Far pins: beyond the distance, buffers added by this step aside
+    # Far registers: register and macro pins beyond the distance
+    # The tree's own cells are never moved or given a buffer, since a new level would reach their
+    # whole subtree later and unbalance it.
     set far {}
+    set has_eco_buffer 0
     foreach iterm [$net getITerms] {
-      if { ![$iterm isOutputSignal] && ![string match clkbuf_eco_* [[$iterm getInst] getName]] \
-        && [eco_distance [eco_xy $iterm] $driver_xy] > $far_um * $dbu } {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [string match clkbuf_eco_* [[$iterm getInst] getName]] } {
+        set has_eco_buffer 1
+      }
+      if { ![eco_is_tree_cell [$iterm getInst]] && [eco_distance [eco_xy $iterm] $driver_xy] > $far_um * $dbu } {
         lappend far $iterm
       }
     }
 
-    # A net with no far pin is too much for its driver: size the driver up
-    if { [llength $far] == 0 } {
+    # A net with no far register, or one that already has a buffer of this step, is too much for
+    # its driver: size the driver up
+    if { [llength $far] == 0 || $has_eco_buffer || [string match clkbuf_eco_* [[$driver getInst] getName]] } {
       set driver_inst [$driver getInst]
       set index [lsearch -exact $sizes [[$driver_inst getMaster] getName]]
       if { $index >= 0 && $index < [llength $sizes] - 1 } {
@@ -243,7 +257,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     set kept_far {}
     foreach iterm $far {
       set inst [$iterm getInst]
-      if { [eco_is_tree_cell $inst] || ![dict exists $leaves $key] } {
+      if { ![dict exists $leaves $key] } {
         lappend kept_far $iterm
         continue
       }
@@ -273,7 +287,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
       incr moved_count
     }
 
-    # Give the far pins left a buffer at their centre, in two groups if they lie far apart
+    # Give the far registers left one buffer at their centre
     if { [llength $kept_far] == 0 } {
       continue
     }
@@ -281,12 +295,6 @@ for { set round 1 } { $round <= 3 } { incr round } {
       expr { [lindex [eco_xy $a] 0] - [lindex [eco_xy $b] 0] }
     }} } $kept_far]
     set groups [list $kept_far]
-    lassign [eco_xy [lindex $kept_far 0]] first_x
-    lassign [eco_xy [lindex $kept_far end]] last_x
-    if { $last_x - $first_x > 2 * $far_um * $dbu && [llength $kept_far] > 1 } {
-      set half [expr { [llength $kept_far] / 2 }]
-      set groups [list [lrange $kept_far 0 [expr { $half - 1 }]] [lrange $kept_far $half end]]
-    }
     foreach group $groups {
       set sx 0
       set sy 0
@@ -443,6 +451,7 @@ if { $spread > $port_limit } {
   }
   global_route -start_incremental
   set moved 0
+  set moves {}
   dict for {cell arrival} $arrivals {
     if { abs($arrival - $mean) <= $port_limit } {
       continue
@@ -477,19 +486,39 @@ if { $spread > $port_limit } {
       puts [format "  port register %s: %+.1f ps, no nearer leaf" [get_full_name $cell] [expr { $arrival - $mean }]]
       continue
     }
+    lappend moves [list $cell [$clock_pin getNet] [expr { abs($arrival - $mean) }]]
     $clock_pin disconnect
     $clock_pin connect $best
     incr moved
   }
   global_route -end_incremental
   estimate_parasitics -global_routing
+
+  # Move back each register that ended farther from the mean
+  set arrivals [eco_port_arrivals $port_registers]
+  lassign [eco_port_spread $arrivals] mean spread
+  set reverted 0
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move cell old_net old_offset
+    if { abs([dict get $arrivals $cell] - $mean) > $old_offset } {
+      set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $old_net
+      incr reverted
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   lassign [eco_port_spread [eco_port_arrivals $port_registers]] mean spread
-  puts [format "Clock ECO: %d port registers moved to nearer leaves, mean %.1f ps, largest offset %.1f ps at SS" $moved $mean $spread]
+  puts [format "Clock ECO: %d port registers moved to nearer leaves, %d of them moved back, mean %.1f ps, largest offset %.1f ps at SS" \
+    $moved $reverted $mean $spread]
 }
 
-# Report the slack the change leaves
+# Report the slack the change leaves, and write the database
 # Timing is repaired again before detailed route, on the database as written here: a repair in
 # this session, after the changes above, stopped with EST-0104 (inconsistent parasitics state).
 puts [format "Clock ECO: setup WNS %.1f ps, hold WNS %.1f ps after the change" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

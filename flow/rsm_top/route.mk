@@ -19,12 +19,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export HOLD_SLACK_MARGIN = 5
 
 # Clock repair on the global route
-# Leaf clock nets route on M2 and M3 where the tree was built for M5, and a few leaves and inner
-# nets span 60 to 140 um, so their pins exceed the clock slew bound once routed. After global
-# route and its repair, the step moves far registers to a nearer leaf of the same subtree or
-# gives far pins a buffer, sizes the register files' clock buffers, and routes the changed nets
-# again. The same change after detailed routing made the router route the whole top again.
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/clock_eco.tcl
+# Leaf clock nets route on M2 and M3 where the tree was built for M5, and a few leaves span 60 to
+# 140 um, so their pins exceed the clock slew bound once routed. A step of its own after global
+# route (clock_eco.tcl, run from flow/rsm_top.mk) moves far registers to a nearer leaf of the
+# same subtree or gives them a buffer, sizes up slow drivers and the register files' clock
+# buffers, and routes the changed nets again. The same change after detailed routing made the
+# router route the whole top again.
 
 # Timing repair before detailed route
 # The clock repair changes the tree after the stage's own timing repair, so timing is repaired
