@@ -1022,13 +1022,17 @@ at worst), and the register files' clock pins, two 25 fF pins behind one BUFx4 e
 85 ps. A repair step after global route therefore reads the clock pins' slew at SS from the global
 route's parasitics and holds register and macro clock pins to 50 ps and the tree's own buffer
 inputs to 120 ps. A register more than 25 µm from its leaf buffer moves to the nearest leaf of the
-same subtree and depth that has room, the far pins that are left get a buffer of their own at
-their centre, a slow net with no far pin has its driver sized up, and each register file's clock
-buffer is sized up until its pins meet the bound; three rounds at most. Port registers more than
+same subtree and depth that has room, the far registers that are left get one buffer of their own
+at their centre, a slow net with no far register has its driver sized up, and each register
+file's clock buffer is sized up until its pins meet the bound; three rounds at most. The tree's
+own buffers never get a new level: run first inside the global route's session, the step added
+buffers on inner nets and chained them over its rounds, a link register subtree reached 760 ps
+and hold fell to -232.7 ps. Port registers more than
 40 ps from the mean then move to a nearer leaf as at the tree stage, and a late one with none
 moves up to the net that feeds its own leaf buffer, one buffer earlier. Only the changed nets are
-routed again. Timing is repaired once more before detailed routing, on the database the step
-writes. The same change after detailed routing made the router route the whole top again (about
+routed again. The step runs on its own between global and detailed route, and timing is repaired
+once more at the start of detailed routing, on the database the step writes; a repair in the
+step's own session stopped with EST-0104 (inconsistent parasitics state). The same change after detailed routing made the router route the whole top again (about
 four hours), so it is made on the global route.
 
 ``pclk`` enters at the west edge and reaches only the APB registers, the handshake and their
