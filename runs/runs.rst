@@ -316,3 +316,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - not run
      - not recorded
+   * - Top, clock repair on the global route (bdb2fc8, rebuild's global route)
+     - top, global route, clock repair and repair before detailed route
+     - not counted
+     - +11.2 (global route, 10 ps margin)
+     - 0.0
+     - +5.0 (global route)
+     - 0
+     - not run
+     - not recorded
