@@ -77,7 +77,29 @@ scan chains' registers count too; the clock report counts 624 in ``func``. The l
 ``u_axi_write.track_slot[7][1]`` had no earlier leaf within 40 µm and moved up to the net that
 feeds its leaf buffer. Repair before detailed routing added 204 hold buffers.
 
-The same check of an earlier form of the step with ``make``'s clock report (``func``, SS, global
-route parasitics) gave register clock slew 60.5 ps at worst (at ``u_slice0/clk``, which the step
-leaves alone), register files 48.0 ps, and one port register 56.6 ps after the mean. The routed
-result is in the next record that covers the top.
+The clock report (``scripts/clock_report.tcl``, ``func``, global route parasitics) on the
+database the step writes, before the repair ahead of detailed routing:
+
+.. code-block:: text
+
+   TT  Register clock slew: worst 39.2 ps at u_slice0/clk, 0 pins above 60 ps
+   TT  Macro clock slew: worst 38.2 ps at u_write_queue.gen_macro[0].u_sram.u_macro/rclk, 0 of 16 pins above 60 ps
+   SS  Port registers on clk: 624, mean 513.4 ps, from -26.4 to +42.8 ps about it, 0 beyond 55.6 ps
+   TT  Port registers on clk: 624, mean 377.2 ps, from -22.5 to +33.1 ps about it, 0 beyond 55.6 ps
+   FF  Port registers on clk: 624, mean 263.4 ps, from -17.0 to +26.8 ps about it, 0 beyond 55.6 ps
+
+============ ============ ============ ============
+Slice        skew, SS     skew, TT     skew, FF
+============ ============ ============ ============
+u_slice0     +6.2 ps      +3.0 ps      +21.6 ps
+u_slice1     -8.1 ps      -3.7 ps      +19.0 ps
+u_slice2     -11.5 ps     -5.2 ps      +18.2 ps
+u_slice3     +15.0 ps     +10.1 ps     +26.7 ps
+============ ============ ============ ============
+
+Before the step the TT slew was 200.1 ps (43 pins over 60 ps), the register files 85.7 ps, and
+seven port registers lay beyond the bound at SS, four of them the slices' clk pins counted
+without the slice's insertion; the report now counts a slice's registers behind its pin. The
+slices' skew at FF grew from +0.7 to +18.0 ps to +18.2 to +26.7 ps, because the sized-up drivers
+bring the link registers earlier; the repair ahead of detailed routing reads the boundary's hold
+from the slice's views. The routed result is in the next record that covers the top.
