@@ -221,6 +221,19 @@ views:
 	cp upf/rsm.upf $(VIEWS)/upf/
 	@echo "Hand-off views in $(VIEWS)"
 
+# Read the views back as an integrator would: the top's netlist with the slice's LEF and Liberty,
+# the SPEF and each mode's SDC, at SS and FF. The second part must fail: its SDC names a port that
+# the top does not have.
+.PHONY: views-readback
+views-readback:
+	for mode in func iso shift; do for corner in slow fast; do \
+	  scripts/views_readback.sh --views $(VIEWS) --mode $$mode --corner $$corner --out $(BUILD_DIR)/views_readback || exit 1; \
+	done; done
+	@if scripts/views_readback.sh --views $(VIEWS) --sdc tests/cases/readback_unmatched.sdc \
+	  --out $(BUILD_DIR)/views_readback/case > $(BUILD_DIR)/views_readback/case.log 2>&1; then \
+	  echo "views-readback: the unmatched-port case passed, which it must not"; exit 1; \
+	else grep -m 1 "warnings or errors" $(BUILD_DIR)/views_readback/case.log; echo "views-readback: the unmatched-port case failed as it must"; fi
+
 # Bump map and the IR sources of both levels, written from the slice's LEF
 # make signoff writes them again from the slice it has built, so commit them after it.
 # The channel, band and strip sizes are the top flow's own settings. The slice is analysed at

@@ -1,40 +1,22 @@
-# Clock repair on the global route, before detailed routing
-# Run as a step of its own between global and detailed route (flow/rsm_top.mk). It reads the
-# global route's database and writes it back under the same name, which detailed route reads.
-#
-# Global route gives the clock layer range (M4 and up) to the tree's inner nets only, so the leaf
-# nets route on M2 and M3, while the tree was built for M5's wire resistance. The builder's sink
-# clustering also leaves a few leaves whose registers lie 60 to 140 um apart, mostly among the
-# link registers behind their clock gates, and the register files' clock buffers (BUFx4 into two
-# 25 fF pins) are too weak for the bound. On the global route of the rebuilt top, 43 register
-# clock pins and all 16 register-file clock pins were above sign-off's 60 ps at TT.
-#
-# The step reads the slews at SS from the global route's parasitics and mends each clock net with
-# a pin above the bound:
-#  - a register far from its leaf buffer moves to the nearest leaf of the same subtree and depth;
-#  - the far registers left get one buffer of their own at their centre;
-#  - the driver of a slow net with no far register is sized up, one size a round; the tree's
-#    own buffers never get a new level, which would unbalance their subtree.
-#  - the register files' clock buffers are sized up until their pins meet the bound.
-# Only the new and changed cells are legalized, and only the nets they touch are routed again.
-# It repeats until no pin is above the bound, three rounds at most. An ECO of this kind after
-# detailed routing made the router route the whole top again, so it runs before it.
-# The slice trunk, its delay cells and the slice clock gates' nets are left as they are.
+# Clock repair after global route
 
+# Read the global route
+# Leaf clock nets route on M2 and M3 while the tree was built for M5's resistance, and a few
+# leaves span 60 to 140 um. Their pins are mended here, before detailed routing, because the same
+# change on the routed top made the router route the whole top again. The database is written
+# back under its own name for detailed route to read.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] supplies.tcl]
 
-# Bounds at SS, where slew is a few percent above TT
-# Register and macro clock pins are held to 50 ps (sign-off: 60 ps at TT), and the inputs of the
-# tree's own buffers to 120 ps, past which a buffer's output edge slows too.
+# Set the bounds at SS
+# Register and macro clock pins are held to 50 ps at SS against sign-off's 60 ps at TT. The
+# tree's own buffer inputs may reach 120 ps, since the buffer restores the edge.
 set pin_bound 50.0
 set buffer_bound 120.0
-# A pin farther than this from its driver counts as far
 set far_um 25.0
-# A leaf takes at most this many pins
 set leaf_fanout 16
 
 # Helpers
