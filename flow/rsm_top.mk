@@ -10,6 +10,9 @@ TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 
 # Placement and repair results depend on the thread count, so it is fixed here.
 TOP_THREADS := 6
+# Detailed routing runs alone on the machine, on twice the threads; its first pass on six took
+# 68 minutes on the 3:1 top.
+TOP_ROUTE_THREADS := 12
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on the command line.
 # DFFHQx4 has no scan twin, and scan flops and clock gates stay usable for sizing. The weak xp
@@ -53,7 +56,7 @@ TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/ec
 # $(1) stage, $(2) inputs, $(3) hash of the stage before, $(4) output, $(5) ORFS targets
 define top_stage
 	@mkdir -p $(TOP_HASHES)
-	@hash=$$( (echo "$(TOP_DONT_USE) $(TOP_THREADS)"; cat $(3); \
+	@hash=$$( (echo "$(TOP_DONT_USE) $(TOP_THREADS) $(TOP_ROUTE_THREADS)"; cat $(3); \
 	  for file in $(2) $(TOP_SLICE_FILES); do echo "$$file"; cat "$$file"; done) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(TOP_HASHES)/$(1).sha256 2>/dev/null)" ]; then \
 	  echo "rsm_top $(1): inputs unchanged"; \
@@ -84,8 +87,8 @@ top-cts: top-place
 
 top-route: top-cts
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_HASHES)/cts.sha256,$(TOP_RESULTS)/5_route.odb,\
-	  do-5_1_grt run RUN_SCRIPT=$(abspath flow/rsm_top/clock_eco.tcl) RUN_LOG_NAME_STEM=5_1_clock_eco \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  do-5_1_grt run RUN_SCRIPT=$(abspath flow/rsm_top/clock_eco.tcl) RUN_LOG_NAME_STEM=5_1_clock_eco && \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO, the final database and report, and the GDS with the slices' layout merged
 top-final: top-route
