@@ -325,3 +325,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - not run
      - not recorded
+   * - Slice, IR at each slice's bump offset (a912598, three offsets)
+     - slice, power and ir at u_slice0, u_slice1 and u_slice3
+     - 45,943
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - IR 0.317% at worst (limit 0.48%)
