@@ -32,15 +32,15 @@ covering each bank supply pin with one M4 shape as tall as the grown via pads.
 The top's last complete run is still its first routed database on the square slice (settings of
 2fa4128, record *Top, whole sign-off run on the ECO database*): SIGNOFF FAIL, with electrical,
 slack, clocks, IR, DRC, levels and record listed in `signoff/pending`. On the 3:1 outline the top
-has been built to global route in trials on the new slice's tree-stage views (record *Top, trial
-builds on the 3:1 outline*): no overflow, the slice clock trunk built as an H-tree that reaches
-the four slice pins within 1.1 ps of each other, and, with the trunk tuned on errors corrected by
-one global route, each slice within 15 ps of its link registers at FF. Rebuilt from synthesis on
-the passing slice's views (record *Top, rebuilt on the signed-off slice's views, to global
-route*, settings of e0bf53e), the top routed globally with no overflow, setup +2.2 ps and hold
-+5.0 ps, and every slice within 34 ps of its link registers at SS and 18 ps at FF. Open there: the
-clock slew of the leaves behind the link registers' clock gates (200 ps at TT), seven port
-registers beyond the skew bound, and detailed routing, GDS and the whole sign-off run.
+was rebuilt from synthesis on the passing slice's views (record *Top, rebuilt on the signed-off
+slice's views, to global route*, settings of e0bf53e) and routed globally with no overflow, setup
++2.2 ps and hold +5.0 ps. Its clock slew on the global route, 200 ps at TT on the leaves behind
+the link registers' clock gates and 85.7 ps at the register files, is now mended by a step of its
+own between global and detailed route (record *Top, clock repair on the global route*, settings
+of bdb2fc8): 39.2 ps at worst at TT on register clock pins, 38.2 ps at the register files, and
+every port register within 42.8 ps of the mean at SS, on the global route's parasitics. Detailed
+routing of that database is under way on twelve threads; the routed top, its GDS and its whole
+sign-off run are not yet done.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,7 +50,7 @@ registers beyond the skew bound, and detailed routing, GDS and the whole sign-of
 | Slice utilization | 56% | 55.6% routed (61.3% cells and macros over the core) | `scripts/check_floorplan.tcl` (a912598) |
 | Top channels | 10 µm at most | 5.184 µm between slices, 5.130 µm to the strip (computed on the 3:1 outline) | `flow/rsm_top/outline.tcl` |
 | SLVT share | 35% at most at each level | slice 11.4%, top 5.1% (square outline) | `scripts/check_slvt.tcl` (a912598; 2fa4128) |
-| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.316% (2.21 mV) on the full-rate push window; top on the square outline **VDD_AON 2.997%**, **VSS 2.674%**; PSM estimate of the new strip grid on a trial placement: VDD_AON 1.71%, VSS 1.69%, VDD_RT 0.74% (estimate, not calibrated) | sign-off (a912598; 2fa4128); record *Top, strip grid for the peak window (estimate)* |
+| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.316% (2.21 mV) on the full-rate push window, 0.316% to 0.317% at the four slices' bump offsets (record *Slice, IR at each slice's bump offset*); top on the square outline **VDD_AON 2.997%**, **VSS 2.674%**; PSM estimate of the new strip grid on a trial placement: VDD_AON 1.71%, VSS 1.69%, VDD_RT 0.74% (estimate, not calibrated) | sign-off (a912598; 2fa4128); record *Top, strip grid for the peak window (estimate)* |
 | Power on the peak window | none set | slice 32.6 mW on the full-rate push phase (8.000 operations and 1.000 W beats a cycle) | sign-off (a912598) |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
 | Throughput | 8 operations a cycle peak, 6 sustained | 8.000 in the conflict-free phase; 6.337 sustained | bench run `workload` (7fd976e) |
@@ -84,11 +84,15 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
 
 * The top on the 3:1 outline and the passing slice's views, to GDS and through its whole sign-off
   run. Until then the top's rows in `signoff/pending` carry the square outline's figures.
-* Top clock slew: the leaves behind the link registers' clock gates reached 143 to 332 ps on the
-  trials' global routes (limit 60 ps at TT).
+* Top clock slew and port-register skew: mended on the global route's parasitics (record *Top,
+  clock repair on the global route*), not yet measured on a routed top.
 * Top IR: the new grid's estimate is not yet calibrated against sign-off, which measures IR only
   on a routed top.
 * Flat timing across both levels has not given a result on a routed top yet.
+* The clean-checkout `make signoff`: both levels from synthesis take longer than one working
+  session on this machine (the slice about four hours, the top about six), so it has not been run
+  in one piece. The stages rerun only when their inputs' content changes, so such a run can go on
+  from the stages it has finished.
 * Three surviving slice mutants, argued equivalent in use (record *Slice, the three surviving
   mutants*), and a test gap found with them: no run holds an applied operation in the replay
   queue for a whole refill round trip.
@@ -109,6 +113,7 @@ OpenROAD-flow-scripts installs it.
 | `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels through signoff, the slice flow through placement, early sign-off of both levels, and the floorplan, SLVT and scan chain checks of the placed slice |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks, with a summary that fails on any miss |
 | `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the UPF |
+| `make views-readback` | the views read back as an integrator would, each mode at SS and FF, and a case that must fail (not yet run: it needs the routed top) |
 | `make power-cycle`, `make clamp-check` | the four-state power-cycle simulation and the clamp netlist check |
 | `make bumps` | the bump map and the IR sources of both levels, from the slice's LEF |
 | `make top-clock-report` | clock insertion, skew and slew at the slice pins and the port registers, each mode and corner (`CLOCK_REPORT_ODB`, `CLOCK_GLOBAL_ROUTE=1` for a global route's parasitics) |
