@@ -334,3 +334,12 @@ of each run is in ``runs/records``, under the title given here.
      - not run
      - not run
      - IR 0.317% at worst (limit 0.48%)
+   * - Top, routed on the 3:1 outline with the clock repair (387072b)
+     - top, routed, timing ECO, GDS (sign-off not run)
+     - not counted
+     - +4.3 (flow extraction, after the ECO)
+     - 0.0
+     - -16.5 (58 endpoints)
+     - 0
+     - 0 router violations
+     - not recorded

@@ -38,9 +38,10 @@ slice's views, to global route*, settings of e0bf53e) and routed globally with n
 the link registers' clock gates and 85.7 ps at the register files, is now mended by a step of its
 own between global and detailed route (record *Top, clock repair on the global route*, settings
 of bdb2fc8): 39.2 ps at worst at TT on register clock pins, 38.2 ps at the register files, and
-every port register within 42.8 ps of the mean at SS, on the global route's parasitics. Detailed
-routing of that database is under way on twelve threads; the routed top, its GDS and its whole
-sign-off run are not yet done.
+every port register within 42.8 ps of the mean at SS, on the global route's parasitics. That database
+routed in detail with 0 violations (record *Top, routed on the 3:1 outline with the clock
+repair*), and after the timing ECO the flow reads setup +4.3 ps and hold -16.5 ps on 58
+endpoints. Its whole sign-off run, the project's checks on it and its views are not yet done.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
