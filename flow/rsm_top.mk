@@ -49,7 +49,8 @@ TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_p
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl \
   $(addprefix flow/rsm_top/,cts_pre.tcl cts_post.tcl slice_clocks.tcl port_clocks.tcl reconnect.tcl supplies.tcl)
 TOP_ROUTE_INPUTS = flow/rsm_top/route.mk flow/rsm_top/grt_pre.tcl $(addprefix flow/rsm_top/,clock_eco.tcl drt_pre.tcl reconnect.tcl supplies.tcl)
-TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl flow/rsm_top/fill_supplies.tcl \
+TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl flow/common/eco_hold.tcl \
+  flow/rsm_top/fill_supplies.tcl \
   flow/common/power_vias.tcl $(TOP_SLICE_GDS)
 
 # Run a stage when the content of its inputs has changed
@@ -91,10 +92,13 @@ top-route: top-cts
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO, the final database and report, and the GDS with the slices' layout merged
+# The flavour swaps come first, then delay cells in front of the hold endpoints that the swaps
+# left, routed again net by net.
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_HASHES)/route.sha256,$(TOP_RESULTS)/6_final.gds,\
-	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
-	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) RUN_LOG_NAME_STEM=6_1_eco_hold && \
+	  $(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # Check the placed top against its constraints, macros and supplies
 top-check:
