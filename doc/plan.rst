@@ -1059,8 +1059,19 @@ extracted and read for each corner, and the cells of the failing paths are swapp
 three threshold-voltage flavours, faster for setup and slower for hold, the launching register
 included. The flavours of a cell share one footprint and identical pin shapes, so no wire changes,
 which the stage checks for every swapped cell. Setup is repaired to 2 ps and hold to the 5 ps
-margin, and a swap stays only where the other check keeps its floor. A path that needs more
-than a swap is left as it is and shows in sign-off.
+margin, and a swap stays only where the other check keeps its floor. At the slice, a path that
+needs more than a swap is left as it is and shows in sign-off.
+
+At the top a second step follows the swaps. The first routed top on the 3:1 outline kept 58 hold
+endpoints down to -16.5 ps whose cells were already of the slowest flavour, so the step puts HB
+delay cells in front of each endpoint below the margin, sized up from the smallest and chained up
+to three deep, as long as the endpoint keeps 2 ps of setup. The new cells are placed at the pin
+with every other cell locked, the wires of each net whose pins changed are removed, and the
+router starts from the remaining wires. The step reads the swap step's parasitics rather than
+extracting again, because extraction in the same session drops the router's patch wires from the
+database it would write. It fails on an unrouted net or any routing violation, and reports the
+slack of its own extraction afterwards. It has run only on a small stock design with inflated
+margins so far, not on the top.
 
 
 Queues and credits
