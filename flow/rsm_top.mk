@@ -48,7 +48,8 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) flow/common/scan_stitch.tcl flow/common/scan_
 TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
   flow/common/scan_reorder.tcl flow/common/scan_order.tcl \
   $(addprefix flow/rsm_top/,cts_pre.tcl cts_post.tcl slice_clocks.tcl port_clocks.tcl reconnect.tcl supplies.tcl)
-TOP_ROUTE_INPUTS = flow/rsm_top/route.mk flow/rsm_top/grt_pre.tcl $(addprefix flow/rsm_top/,clock_eco.tcl drt_pre.tcl reconnect.tcl supplies.tcl)
+TOP_GRT_INPUTS = flow/rsm_top/route.mk $(addprefix flow/rsm_top/,grt_pre.tcl clock_eco.tcl reconnect.tcl supplies.tcl)
+TOP_ROUTE_INPUTS = flow/rsm_top/route.mk $(addprefix flow/rsm_top/,drt_pre.tcl supplies.tcl)
 TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl flow/common/eco_hold.tcl \
   flow/rsm_top/fill_supplies.tcl \
   flow/common/power_vias.tcl $(TOP_SLICE_GDS)
@@ -69,7 +70,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-place top-repair top-check top-image top-route-estimate \
-  top-cts top-route top-final
+  top-cts top-grt top-route top-final
 
 top-synth: $(TOP_SLICE_TARGET)
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),/dev/null,$(TOP_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -86,10 +87,15 @@ top-repair: top-place
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_HASHES)/place.sha256,$(TOP_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
 
-top-route: top-cts
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_HASHES)/cts.sha256,$(TOP_RESULTS)/5_route.odb,\
-	  do-5_1_grt run RUN_SCRIPT=$(abspath flow/rsm_top/clock_eco.tcl) RUN_LOG_NAME_STEM=5_1_clock_eco && \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+# Global route and the clock repair, then detailed route as a stage of its own, so that a
+# detailed route that is stopped starts again from the repaired global route.
+top-grt: top-cts
+	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_HASHES)/cts.sha256,$(TOP_RESULTS)/5_1_grt.odb,\
+	  do-5_1_grt run RUN_SCRIPT=$(abspath flow/rsm_top/clock_eco.tcl) RUN_LOG_NAME_STEM=5_1_clock_eco)
+
+top-route: top-grt
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_HASHES)/grt.sha256,$(TOP_RESULTS)/5_route.odb,\
+	  NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO, the final database and report, and the GDS with the slices' layout merged
 # The flavour swaps come first, then delay cells in front of the hold endpoints that the swaps
