@@ -200,6 +200,14 @@ flat-timing:
 power-cycle:
 	scripts/power_cycle.sh --out $(BUILD_DIR)/power_cycle
 
+# The same simulation on the top's netlist with the slice's netlist in its four instances
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+.PHONY: power-cycle-netlist
+power-cycle-netlist:
+	scripts/power_cycle.sh --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+	  --out $(BUILD_DIR)/power_cycle_netlist
+
 # Clamp netlist check, on the synthesized top or another netlist given as TOP_CLAMP_NETLIST
 TOP_CLAMP_NETLIST ?= $(TOP_SYNTH_V)
 clamp-check:

@@ -1,6 +1,16 @@
 // Vinca-RSM power-cycle testbench
 `timescale 1ns/1ps
 
+// Slice lists and sequencer handles, written from the netlists in netlist mode
+`ifdef RSM_NETLIST
+`include "rsm_power_cycle_netlist.vh"
+`else
+
+// Sequencer signals inside the top
+`define RSM_ISO_EN dut.iso_en
+`define RSM_SLICE_RESET_N dut.slice_reset_n
+`define RSM_SLICE_CLOCK_ENABLE dut.slice_clock_enable
+
 // Outputs of one slice, driven unknown while VDD_RT is off. Icarus cannot force a variable
 // that a port drives, so each output is forced at the register behind it, and scan_out,
 // which the RTL ties low, at its one load, the slice link of the top.
@@ -201,6 +211,8 @@
   slice.g_bank[1].u_bank.u_macro.rd_out = 'x; \
   slice.g_bank[2].u_bank.u_macro.rd_out = 'x; \
   slice.g_bank[3].u_bank.u_macro.rd_out = 'x;
+
+`endif
 
 module rsm_power_cycle_tb;
 
@@ -582,11 +594,15 @@ module rsm_power_cycle_tb;
     endcase
   endfunction
 
+  // VDD_RT as the power controller drives it
+  bit rt_powered = 1;
+
   // valid that qualifies a relaxed payload output
   function automatic logic payload_valid(input int index);
     case (index)
       2, 3: return m_axi_awvalid;
       7, 9: return m_axi_wvalid;
+      22, 23: return !rt_powered;
       default: return m_axi_arvalid;
     endcase
   endfunction
@@ -617,9 +633,6 @@ module rsm_power_cycle_tb;
     end
   end
 
-  // VDD_RT as the power controller drives it
-  bit rt_powered = 1;
-
   // Power sequencer, seen from inside the top. Each rule reports when it starts to fail.
   int reset_clocked_edges = 0;
   int slice_reset_edges = 0;
@@ -630,13 +643,13 @@ module rsm_power_cycle_tb;
 
   always @(posedge clk) begin
     if (always_on_armed && !scan_mode) begin
-      if (!rt_powered && (dut.iso_en !== 1'b1 || dut.slice_reset_n !== 1'b0)) begin
-        if (!isolation_off_failing) fail($sformatf("VDD_RT is off with iso_en %b and slice reset_n %b", dut.iso_en, dut.slice_reset_n));
+      if (!rt_powered && (`RSM_ISO_EN !== 1'b1 || `RSM_SLICE_RESET_N !== 1'b0)) begin
+        if (!isolation_off_failing) fail($sformatf("VDD_RT is off with iso_en %b and slice reset_n %b", `RSM_ISO_EN, `RSM_SLICE_RESET_N));
         isolation_off_failing = 1;
       end else begin
         isolation_off_failing = 0;
       end
-      if (dut.slice_reset_n === 1'b0 && dut.iso_en !== 1'b1) begin
+      if (`RSM_SLICE_RESET_N === 1'b0 && `RSM_ISO_EN !== 1'b1) begin
         if (!reset_without_isolation_failing) fail("slice reset asserted while isolation is off");
         reset_without_isolation_failing = 1;
       end else begin
@@ -644,17 +657,17 @@ module rsm_power_cycle_tb;
       end
 
       // The slices must see their reset on at least 16 running clock edges before it is released
-      if (dut.slice_reset_n === 1'b0 && dut.slice_clock_enable === 1'b1 && rt_powered) reset_clocked_edges++;
-      if (dut.slice_reset_n === 1'b1 && slice_reset_previous === 1'b0) begin
+      if (`RSM_SLICE_RESET_N === 1'b0 && `RSM_SLICE_CLOCK_ENABLE === 1'b1 && rt_powered) reset_clocked_edges++;
+      if (`RSM_SLICE_RESET_N === 1'b1 && slice_reset_previous === 1'b0) begin
         if (reset_clocked_edges < 16) fail($sformatf("slice reset released after %0d clocked edges with VDD_RT on", reset_clocked_edges));
         else note($sformatf("slice reset released after %0d clocked edges", reset_clocked_edges));
         reset_clocked_edges = 0;
       end
-      slice_reset_previous = dut.slice_reset_n;
+      slice_reset_previous = `RSM_SLICE_RESET_N;
 
       // no traversal handshake while the slices are in reset, once the reset has been clocked in
-      if (rt_powered && dut.slice_reset_n === 1'b0 && dut.slice_clock_enable === 1'b1) slice_reset_edges++;
-      else if (!(rt_powered && dut.slice_reset_n === 1'b0)) slice_reset_edges = 0;
+      if (rt_powered && `RSM_SLICE_RESET_N === 1'b0 && `RSM_SLICE_CLOCK_ENABLE === 1'b1) slice_reset_edges++;
+      else if (!(rt_powered && `RSM_SLICE_RESET_N === 1'b0)) slice_reset_edges = 0;
       for (int p = 0; p < PORTS; p++) begin
         if (slice_reset_edges > 3 && (req_ready[p] !== 1'b0 || rsp_valid[p] !== 1'b0)) begin
           if (!port_in_reset_failing[p])
@@ -674,9 +687,9 @@ module rsm_power_cycle_tb;
 
   always @(posedge pclk) begin
     if (always_on_armed) begin
-      if (pwr_off_ack === 1'b1 && ack_previous === 1'b0 && !(dut.iso_en === 1'b1 && dut.slice_reset_n === 1'b0 && dut.slice_clock_enable === 1'b0))
+      if (pwr_off_ack === 1'b1 && ack_previous === 1'b0 && !(`RSM_ISO_EN === 1'b1 && `RSM_SLICE_RESET_N === 1'b0 && `RSM_SLICE_CLOCK_ENABLE === 1'b0))
         fail("pwr_off_ack rose before the slices were isolated, in reset and stopped");
-      if (pwr_off_ack === 1'b0 && ack_previous === 1'b1 && !(dut.iso_en === 1'b0 && dut.slice_reset_n === 1'b1))
+      if (pwr_off_ack === 1'b0 && ack_previous === 1'b1 && !(`RSM_ISO_EN === 1'b0 && `RSM_SLICE_RESET_N === 1'b1))
         fail("pwr_off_ack fell before the slices were out of reset and isolation was released");
       if (ack_watch && pwr_off_ack !== ack_expected)
         fail($sformatf("pwr_off_ack is %b in phase '%s', expected it held at %b", pwr_off_ack, phase, ack_expected));
@@ -701,6 +714,26 @@ module rsm_power_cycle_tb;
     end
   end
 
+`ifdef RSM_NETLIST
+  // Every flop, latch and clock gate of the netlist under a slice instance goes unknown on
+  // slice_state_lost. The cell models ask switched_cell at time 0 whether they are inside one.
+  event slice_state_lost;
+  int switched_cells = 0;
+  logic iso_register_isolated;
+
+  function automatic bit switched_cell(input string path);
+    string prefix;
+    for (int s = 0; s < SLICES; s++) begin
+      prefix = $sformatf("rsm_power_cycle_tb.dut.u_slice%0d.", s);
+      if (path.len() > prefix.len() && path.substr(0, prefix.len() - 1) == prefix) begin
+        switched_cells++;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+`endif
+
   // Remove VDD_RT. The traversal pipeline is on VDD_RT as well, so its requests go unknown too.
   task automatic remove_rt_supply();
     note("VDD_RT off: slice outputs and traversal inputs driven unknown");
@@ -712,7 +745,16 @@ module rsm_power_cycle_tb;
       `RSM_FORCE_SLICE_OUTPUTS(dut.u_slice3, dut.gen_slice[3].u_link)
       lose_slice_state();
     end
+`ifdef RSM_NETLIST
+    if (fault == "iso_early") begin
+      iso_register_isolated = `RSM_ISO_REGISTER;
+      if ($isunknown(iso_register_isolated)) fail("netlist: the isolation register is unknown while isolated");
+      if (iso_register_isolated) force `RSM_ISO_REGISTER = 1'b0;
+      else force `RSM_ISO_REGISTER = 1'b1;
+    end
+`else
     if (fault == "iso_early") force dut.u_power_sequencer.iso_q = 1'b0;
+`endif
     req_valid = 'x;
     req_op = 'x;
     req_first = 'x;
@@ -732,7 +774,14 @@ module rsm_power_cycle_tb;
       `RSM_RELEASE_SLICE_OUTPUTS(dut.u_slice2, dut.gen_slice[2].u_link)
       `RSM_RELEASE_SLICE_OUTPUTS(dut.u_slice3, dut.gen_slice[3].u_link)
     end
+`ifdef RSM_NETLIST
+    if (fault != "no_x") fork
+      check_state_lost();
+    join_none
+    if (fault == "iso_early") release `RSM_ISO_REGISTER;
+`else
     if (fault == "iso_early") release dut.u_power_sequencer.iso_q;
+`endif
     req_valid = '0;
     req_op = '0;
     req_first = '0;
@@ -744,7 +793,37 @@ module rsm_power_cycle_tb;
     rt_powered = 1;
   endtask
 
+`ifdef RSM_NETLIST
+  // Released slice outputs show the lost state until the slice reset is clocked. With rst_n
+  // asserted the sequencer runs the slice clocks, and a ramp on one of their edges is cleared
+  // by that edge, so only a ramp with the clocks stopped is judged.
+  int state_loss_checks = 0;
+
+  task automatic check_state_lost();
+    int known [SLICES];
+    if (`RSM_SLICE_CLOCK_ENABLE !== 1'b0) begin
+      note("slice clocks running at the ramp, so the lost state is not judged here");
+      return;
+    end
+    #0.001;
+    state_loss_checks++;
+    `RSM_COUNT_KNOWN_SLICE_BITS(dut.u_slice0, , known[0])
+    `RSM_COUNT_KNOWN_SLICE_BITS(dut.u_slice1, , known[1])
+    `RSM_COUNT_KNOWN_SLICE_BITS(dut.u_slice2, , known[2])
+    `RSM_COUNT_KNOWN_SLICE_BITS(dut.u_slice3, , known[3])
+    for (int s = 0; s < SLICES; s++) begin
+      if (known[s] == `RSM_SLICE_OUTPUT_BITS) fail($sformatf("u_slice%0d: every output bit is known after the VDD_RT ramp, so its state was kept", s));
+    end
+    note($sformatf("after the ramp %0d, %0d, %0d and %0d of the %0d output bits of each slice are unknown",
+                   `RSM_SLICE_OUTPUT_BITS - known[0], `RSM_SLICE_OUTPUT_BITS - known[1],
+                   `RSM_SLICE_OUTPUT_BITS - known[2], `RSM_SLICE_OUTPUT_BITS - known[3], `RSM_SLICE_OUTPUT_BITS));
+  endtask
+`endif
+
   task automatic lose_slice_state();
+`ifdef RSM_NETLIST
+    -> slice_state_lost;
+`endif
     `RSM_LOSE_SLICE_STATE(dut.u_slice0)
     `RSM_LOSE_SLICE_STATE(dut.u_slice1)
     `RSM_LOSE_SLICE_STATE(dut.u_slice2)
@@ -1045,11 +1124,11 @@ module rsm_power_cycle_tb;
   // Arm the traversal checks from the slice reset release on
   task automatic wait_slices_on(input int limit);
     int waited = 0;
-    while (!(dut.slice_reset_n === 1'b1 && dut.iso_en === 1'b0) && waited < limit) begin
+    while (!(`RSM_SLICE_RESET_N === 1'b1 && `RSM_ISO_EN === 1'b0) && waited < limit) begin
       @(negedge clk);
       waited++;
     end
-    if (dut.iso_en !== 1'b0) fail($sformatf("isolation still on %0d cycles after power-on", limit));
+    if (`RSM_ISO_EN !== 1'b0) fail($sformatf("isolation still on %0d cycles after power-on", limit));
     traversal_armed = 1;
   endtask
 
@@ -1367,6 +1446,9 @@ module rsm_power_cycle_tb;
   end
 
   task automatic finish_run();
+`ifdef RSM_NETLIST
+    if (fault != "no_x" && state_loss_checks == 0) fail("netlist: no VDD_RT ramp with the slice clocks stopped, so the lost state was never judged");
+`endif
     for (int i = 0; i < WATCHED; i++) begin
       if (unknown_samples[i] > 0)
         note($sformatf("%s unknown in %0d samples, %0d of them after it had been known", watched_name[i], unknown_samples[i], unknown_after_known[i]));
@@ -1393,6 +1475,14 @@ module rsm_power_cycle_tb;
 
     trace = $test$plusargs("trace");
 
+`ifdef RSM_NETLIST
+    // Count the state elements that a supply ramp clears
+    #0.001;
+    note($sformatf("netlist: %0d flops, latches and clock gates inside u_slice0 to u_slice3 lose their state at each VDD_RT ramp", switched_cells));
+    if (switched_cells == 0) fail("netlist: no state element found inside the slice instances");
+    note($sformatf("netlist: %0d SRAM words and read registers of the slice macros lose theirs", `RSM_SLICE_MEMORY_WORDS));
+`endif
+
     // Check the AXI payload outputs, which have no reset, only while their valid is high
     if ($test$plusargs("payload_with_valid")) begin
       watched_relaxed[2] = 1;
@@ -1402,6 +1492,14 @@ module rsm_power_cycle_tb;
       watched_relaxed[12] = 1;
       watched_relaxed[13] = 1;
       note("AXI payload outputs checked only while their valid is high");
+    end
+
+    // Check scan_out only while VDD_RT is off. In a netlist with scan chains it shows the last
+    // flop of each chain in functional mode, and that flop may have no reset.
+    if ($test$plusargs("scan_out_while_off")) begin
+      watched_relaxed[22] = 1;
+      watched_relaxed[23] = 1;
+      note("scan_out checked only while VDD_RT is off");
     end
     forget_rays();
 
@@ -1463,7 +1561,7 @@ module rsm_power_cycle_tb;
     note($sformatf("first counter read after rst_n: CNT_OPS %0d, PSLVERR %b, %0d wait states", data, error, waits));
     if (data !== 32'h0) fail("CNT_OPS must read 0 after rst_n");
     repeat (100) @(negedge clk);
-    if (dut.slice_clock_enable !== 1'b0) fail("slice clocks still running after rst_n alone while off");
+    if (`RSM_SLICE_CLOCK_ENABLE !== 1'b0) fail("slice clocks still running after rst_n alone while off");
     apb_expect(REG_STATUS, 32'hF, STATUS_PWR_OFF_ACK, "STATUS after rst_n while off");
     check_slices_unknown();
 
