@@ -64,7 +64,7 @@ TOP_SCAN_CHAINS = clk 16 2 pclk 18 1
 FINAL_CHECKS = $(BUILD_DIR)/final_checks
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 FINAL_CHECK_NAMES = rsm_slice.signoff rsm_top.signoff slice_floorplan slice_slvt top_slvt top_channels \
-  slice_scan top_scan slice_cells top_cells clamps power_cycle slice_scan_shift top_scan_shift flat_timing \
+  slice_scan top_scan slice_cells top_cells clamps power_cycle power_cycle_netlist slice_scan_shift top_scan_shift flat_timing \
   check_cases
 
 # Run one check and keep its output and exit status
@@ -101,6 +101,8 @@ final-checks:
 	$(call final_check,clamps,scripts/check_clamps.tcl $(TOP_RESULTS)/6_final.v \
 	  --slice-lib $(abspath $(TOP_SLICE_VIEWS))/rsm_slice_slow.lib)
 	$(call final_check,power_cycle,scripts/power_cycle.sh --out $(BUILD_DIR)/power_cycle)
+	$(call final_check,power_cycle_netlist,scripts/power_cycle.sh --top-netlist $(TOP_RESULTS)/6_final.v \
+	  --slice-netlist $(SLICE_RESULTS)/6_final.v --out $(BUILD_DIR)/power_cycle_netlist)
 	$(call final_check,slice_scan_shift,scripts/scan_shift.sh --level rsm_slice \
 	  --slice-netlist $(SLICE_RESULTS)/6_final.v --out $(BUILD_DIR)/scan_shift/rsm_slice)
 	$(call final_check,top_scan_shift,scripts/scan_shift.sh --level rsm_top --slice-netlist $(SLICE_RESULTS)/6_final.v \
