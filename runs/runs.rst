@@ -343,3 +343,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 0 router violations
      - not recorded
+   * - Slice, rebuilt from an empty build folder
+     - slice, routed, timing ECO, GDS, whole sign-off (SIGNOFF PASS)
+     - 45,943
+     - +4.1 (sign-off)
+     - 0.0
+     - +1.6 (sign-off)
+     - 0
+     - 0
+     - 16,075 die
