@@ -27,7 +27,9 @@ rst_n at once, for the gate-level simulation from random starts.
 The slice was rebuilt from synthesis on its 3:1 outline (record *Slice, reshaped for the 3:1
 block*, settings of a912598): routed with no violation in six passes, and its whole sign-off run
 with `--record` gives **SIGNOFF PASS** at `rsm_slice`. Its drc miss of the last run is mended by
-covering each bank supply pin with one M4 shape as tall as the grown via pads.
+covering each bank supply pin with one M4 shape as tall as the grown via pads. Rebuilt from an
+empty build folder with the committed flow (record *Slice, rebuilt from an empty build folder*,
+sign-off at 0ded40d), it gave SIGNOFF PASS again with every recorded figure unchanged.
 
 The top's last complete run is still its first routed database on the square slice (settings of
 2fa4128, record *Top, whole sign-off run on the ECO database*): SIGNOFF FAIL, with electrical,
@@ -41,7 +43,11 @@ of bdb2fc8): 39.2 ps at worst at TT on register clock pins, 38.2 ps at the regis
 every port register within 42.8 ps of the mean at SS, on the global route's parasitics. That database
 routed in detail with 0 violations (record *Top, routed on the 3:1 outline with the clock
 repair*), and after the timing ECO the flow reads setup +4.3 ps and hold -16.5 ps on 58
-endpoints. Its whole sign-off run, the project's checks on it and its views are not yet done.
+endpoints. Its whole sign-off run, the project's checks on it and its views are not yet done,
+and that database is no longer at hand: the top is being built again from synthesis on the
+rebuilt slice's views. The top's final stage now adds a hold step after the flavour swaps, which
+puts delay cells in front of the endpoints the swaps leave and routes the changed nets again
+(plan, section *Timing ECO*); it has not yet run on the top.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,12 +62,12 @@ endpoints. Its whole sign-off run, the project's checks on it and its views are 
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
 | Throughput | 8 operations a cycle peak, 6 sustained | 8.000 in the conflict-free phase; 6.337 sustained | bench run `workload` (7fd976e) |
 | Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the routed top's final netlist (square outline) | `scripts/check_clamps.tcl` (2fa4128) |
-| Four-state power-cycle simulation | no unknown always-on output | passes (POWER-CYCLE PASS, 5.4 µs, 1,240 pushes and 1,744 pops after the cycle) | `make power-cycle` (7fd976e) |
+| Four-state power-cycle simulation | no unknown always-on output | RTL passes (POWER-CYCLE PASS, 5.4 µs, 1,240 pushes and 1,744 pops after the cycle); the top's synthesized netlist with the slice's final netlist passes too (7 minutes in Icarus); both final netlists not yet run | `make power-cycle` (7fd976e); `make power-cycle-netlist`, record *Slice, rebuilt from an empty build folder* (a221d37) |
 | Scan shift through every chain | a pattern through each chain | passes on the slice's final netlist (4 chains of 1,819 to 1,820 flops, a912598); the top's 3 chains with the slices' on the square outline (2fa4128) | `scripts/scan_shift.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage |
 | Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,943 routed; top 44,256 routed (square outline) | a912598; 2fa4128 |
 
-The IR maps in `runs/pictures` are from sign-off, the slice's from an earlier run (c713bae) and
+The IR maps in `runs/pictures` are from sign-off, the slice's from its rebuilt run (0ded40d) and
 the top's from the square outline, red at each level's limit, and from the PSM estimate of the
 new strip grid (`rsm_top_ir_estimate_*.png`), which is not a sign-off figure. The design is about
 228,000 cell instances against the requirements' first estimate of about 111,000, because the
@@ -91,9 +97,12 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
   on a routed top.
 * Flat timing across both levels has not given a result on a routed top yet.
 * The clean-checkout `make signoff`: both levels from synthesis take longer than one working
-  session on this machine (the slice about four hours, the top about six), so it has not been run
-  in one piece. The stages rerun only when their inputs' content changes, so such a run can go on
-  from the stages it has finished.
+  session on this machine (the slice about four hours, the top about seven), so it has not been
+  run in one piece. The slice's part has been run from an empty build folder and passes. The
+  stages rerun only when their inputs' content changes, so such a run can go on from the stages
+  it has finished.
+* The top's hold after routing: the flow read -16.5 ps on 58 endpoints after the flavour swaps on
+  the last routed top. The new hold step of the final stage has run only on a small stock design.
 * Three surviving slice mutants, argued equivalent in use (record *Slice, the three surviving
   mutants*), and a test gap found with them: no run holds an applied operation in the replay
   queue for a whole refill round trip.
@@ -116,6 +125,7 @@ OpenROAD-flow-scripts installs it.
 | `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the UPF |
 | `make views-readback` | the views read back as an integrator would, each mode at SS and FF, and a case that must fail (not yet run: it needs the routed top) |
 | `make power-cycle`, `make clamp-check` | the four-state power-cycle simulation and the clamp netlist check |
+| `make power-cycle-netlist` | the power-cycle simulation on the top's and the slice's netlists (`TOP_NETLIST`, `SLICE_NETLIST`, the final ones by default) |
 | `make bumps` | the bump map and the IR sources of both levels, from the slice's LEF |
 | `make top-clock-report` | clock insertion, skew and slew at the slice pins and the port registers, each mode and corner (`CLOCK_REPORT_ODB`, `CLOCK_GLOBAL_ROUTE=1` for a global route's parasitics) |
 | `make top-ir-estimate` | a PSM estimate of the top's static IR drop on each net from the bump map (`IR_ESTIMATE_ODB`) |
