@@ -191,7 +191,12 @@ ports carry no clamp, because their driver and receiver, the traversal pipeline,
 too. While VDD_RT is off the traversal outputs are unknown, and every always-on output stays
 known. The power state table has two states, ``run`` (both rails on) and ``slices_off`` (VDD_RT
 off). The clamp netlist check passes on the routed top's final netlist (*Top, first routed
-database*), and the four-state power-cycle simulation passes (``make power-cycle``, at cad0be6).
+database*), and the four-state power-cycle simulation passes on the RTL (``make power-cycle``, at
+cad0be6). You can run the same simulation on netlists with ``make power-cycle-netlist``. On the
+top's synthesized netlist with the slice's final netlist it passes in about 7 minutes (*Slice,
+rebuilt from an empty build folder*). It has not yet run on the top's final netlist. In that mode
+``scan_out`` is judged only while VDD_RT is off, because the last flop of each scan chain shows
+on it in functional mode and has no reset.
 
 The power controller and the sequencer use a four-phase handshake on ``pclk``. The controller
 raises ``pwr_off_req``, waits for ``pwr_off_ack`` and then turns VDD_RT off. To power up, it
