@@ -352,3 +352,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 0
      - 16,075 die
+   * - Top, rebuilt to global route from an empty build folder
+     - top, global route with the clock repair, timing repair before detailed route
+     - not counted
+     - +11.2 (global route)
+     - not recorded
+     - +5.0 (global route)
+     - 0
+     - not run
+     - 110,298 die
