@@ -56,14 +56,23 @@ floorplan-check: slice-place
 	SCAN_CHAINS="$(SLICE_SCAN_CHAINS)" openroad -exit -no_init -db $(SLICE_PLACED_ODB) scripts/check_scan.tcl
 
 # Whole sign-off
-# Every level is built to GDS, the slice's views come from its routed database, and the command
-# runs on each level with every check. The project's own checks follow. Each result is kept with
-# its exit status, and the summary fails on any failure or missing result.
+# Every level is built to GDS and the command runs on each level with every check. The project's
+# own checks follow. Each result is kept with its exit status, and the summary fails on any failure
+# or missing result.
+# The top is built on the slice views committed in flow/rsm_slice/views while the slice is built
+# beside it, since the two in a row take longer than the machine is known to stay up. The views
+# that the slice build writes must equal the committed ones, or the run stops before the top's
+# final stage; make slice-views-commit then takes the new views, and the top is built again.
+# The top's final stage merges the GDS of the slice built here, and the slice's sign-off run, which
+# the top's level check reads, comes before the top's.
 SLICE_SCAN_CHAINS = clk 0 4
 TOP_SCAN_CHAINS = clk 16 2 pclk 18 1
 FINAL_CHECKS = $(BUILD_DIR)/final_checks
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
-FINAL_CHECK_NAMES = rsm_slice.signoff rsm_top.signoff slice_floorplan slice_slvt top_slvt top_channels \
+SLICE_VIEWS_COMMITTED = flow/rsm_slice/views
+SLICE_VIEW_FILES = rsm_slice.lef rsm_slice_slow.lib rsm_slice_fast.lib
+SIGNOFF_TOP = TOP_SLICE_VIEWS=$(SLICE_VIEWS_COMMITTED) TOP_SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
+FINAL_CHECK_NAMES = slice_views rsm_slice.signoff rsm_top.signoff slice_floorplan slice_slvt top_slvt top_channels \
   slice_scan top_scan slice_cells top_cells clamps power_cycle power_cycle_netlist slice_scan_shift top_scan_shift flat_timing \
   check_cases
 
@@ -76,15 +85,47 @@ define final_check
 	  echo "$(1): exit status $$status"
 endef
 
+.PHONY: signoff-slice signoff-top-route signoff-top-final slice-views-check slice-views-commit
+
 signoff:
 	rm -rf $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory -j2 signoff-slice signoff-top-route
+	$(MAKE) --no-print-directory -j2 signoff-slice-run signoff-top-final
+	$(call final_check,rsm_top.signoff,$(SIGNOFF) run signoff/rsm_top.toml -j $(JOBS))
+	$(MAKE) --no-print-directory final-checks SLICE_ABSTRACT_STAGE=final $(SIGNOFF_TOP)
+	scripts/signoff_summary.sh $(FINAL_CHECKS) $(FINAL_CHECK_NAMES)
+
+# The slice to its views and the bump map, then its views against the committed ones
+signoff-slice:
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=final
 	$(MAKE) --no-print-directory bumps
+	$(call final_check,slice_views,scripts/check_views_match.sh $(SLICE_VIEWS_COMMITTED) $(SLICE_RESULTS) $(SLICE_VIEW_FILES))
+	@test "$$(cat $(FINAL_CHECKS)/slice_views.status)" = 0 || { cat $(FINAL_CHECKS)/slice_views.log; exit 1; }
+
+# The top to detailed route on the committed slice views
+signoff-top-route:
+	$(MAKE) --no-print-directory top-route $(SIGNOFF_TOP)
+
+# The slice's sign-off run, and the top's final stage with the slice's GDS
+.PHONY: signoff-slice-run
+signoff-slice-run:
 	$(call final_check,rsm_slice.signoff,$(SIGNOFF) run signoff/rsm_slice.toml -j $(JOBS))
-	$(MAKE) --no-print-directory top-final SLICE_ABSTRACT_STAGE=final
-	$(call final_check,rsm_top.signoff,$(SIGNOFF) run signoff/rsm_top.toml -j $(JOBS))
-	$(MAKE) --no-print-directory final-checks SLICE_ABSTRACT_STAGE=final
-	scripts/signoff_summary.sh $(FINAL_CHECKS) $(FINAL_CHECK_NAMES)
+
+signoff-top-final:
+	$(MAKE) --no-print-directory top-final $(SIGNOFF_TOP)
+
+# The views the slice build has written, compared with the committed ones
+slice-views-check:
+	scripts/check_views_match.sh $(SLICE_VIEWS_COMMITTED) $(SLICE_RESULTS) $(SLICE_VIEW_FILES)
+
+# Take the slice views of the routed slice into the repository, after make slice-abstract
+# SLICE_ABSTRACT_STAGE=final; the folder's README says which commit's inputs they come from.
+slice-views-commit:
+	@test -f $(SLICE_HASHES)/abstract.sha256 || { echo "slice-views-commit: no slice abstract in $(SLICE_RESULTS)"; exit 1; }
+	@for corner in slow fast; do grep -q "model of rsm_slice from .*/6_final.odb" $(SLICE_LOGS)/4_model_$$corner.log || \
+	  { echo "slice-views-commit: the $$corner model is not from the routed slice"; exit 1; }; done
+	cd $(SLICE_RESULTS) && cp $(SLICE_VIEW_FILES) $(abspath $(SLICE_VIEWS_COMMITTED))/
+	scripts/check_views_match.sh $(SLICE_VIEWS_COMMITTED) $(SLICE_RESULTS) $(SLICE_VIEW_FILES)
 
 # The project's own checks on the final databases
 final-checks:
@@ -146,6 +187,9 @@ check-cases:
 	python3 tests/cases/flat_timing_case.py $(CASES)/flat --period 10
 	python3 tests/cases/flat_timing_case.py $(CASES)/flat_unclocked --period 0
 	tests/cases/summary_folder.sh $(CASES)/summary
+	mkdir -p $(CASES)/views_changed
+	cd $(SLICE_VIEWS_COMMITTED) && cp $(SLICE_VIEW_FILES) $(abspath $(CASES))/views_changed/
+	sed -i 's/^  SIZE \(.*\) ;$$/  SIZE \1 ; # changed/' $(CASES)/views_changed/rsm_slice.lef
 	$(call bad_case,floorplan_bank_turned,FAIL .* is R0. not MY,$(CASE_OPENROAD) $(CASES)/bank_turned.odb scripts/check_floorplan.tcl)
 	$(call bad_case,floorplan_aspect,FAIL block aspect,$(CASE_OPENROAD) $(CASES)/outline_square.odb scripts/check_floorplan.tcl)
 	$(call bad_case,ir_estimate_no_source,no source point for VDD_AON,$(MAKE) --no-print-directory top-ir-estimate \
@@ -179,6 +223,8 @@ check-cases:
 	  --out $(CASES)/ir_map.png)
 	$(call bad_case,ir_map_nan,line 3 holds a value that is not a number,python3 scripts/ir_map.py \
 	  tests/cases/ir_nan.csv --out $(CASES)/ir_map.png)
+	$(call bad_case,slice_views_changed,FAIL rsm_slice.lef differs,scripts/check_views_match.sh \
+	  $(SLICE_VIEWS_COMMITTED) $(CASES)/views_changed $(SLICE_VIEW_FILES))
 	$(call bad_case,summary_failed,FAIL failed_check,scripts/signoff_summary.sh $(CASES)/summary good_check failed_check)
 	$(call bad_case,summary_missing,FAIL absent_check: no result,scripts/signoff_summary.sh $(CASES)/summary \
 	  good_check absent_check)

@@ -1073,6 +1073,24 @@ database it would write. It fails on an unrouted net or any routing violation, a
 slack of its own extraction afterwards. It has run only on a small stock design with inflated
 margins so far, not on the top.
 
+Build order
+-----------
+
+The slice takes about four hours from synthesis to its views, and the top about seven on those
+views, with detailed routing five of them; the two in a row are longer than a session on the
+build machine, whose build folder does not outlast it. ``make signoff`` therefore builds the top
+on slice views committed in the repository (``flow/rsm_slice/views``: the LEF and the SS and FF
+timing models of the routed slice) while it builds the slice beside it. The slice flow is
+deterministic at its pinned thread count: three builds from an empty folder gave the same router
+violation counts pass by pass and the same timing ECO figures, and the views of the third equal,
+byte for byte, the LEF that the same slice gave at its clock tree stage. When the slice is built, its views are compared byte for
+byte with the committed ones, and a difference stops the run before the top's final stage, which
+merges the slice's GDS. The slice's sign-off run and the top's final stage then run side by side,
+and the top's sign-off run, which reads the slice's result for its level check, comes last.
+
+The top's stage hashes read the slice views by file name and content, not by folder, so the
+committed views and the same files from the slice build give the same hashes.
+
 
 Queues and credits
 ------------------

@@ -10,9 +10,10 @@ TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 
 # Placement and repair results depend on the thread count, so it is fixed here.
 TOP_THREADS := 6
-# Detailed routing runs alone on the machine, on twice the threads; its first pass on six took
-# 68 minutes on the 3:1 top.
-TOP_ROUTE_THREADS := 12
+# Detailed routing runs beside the slice's router in make signoff, on seven threads so that the
+# two take the machine's 15 cores. The router scales poorly with threads: its first pass on the
+# 3:1 top took 43 minutes on twelve threads alone and 66 minutes on six beside the slice's.
+TOP_ROUTE_THREADS := 7
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on the command line.
 # DFFHQx4 has no scan twin, and scan flops and clock gates stay usable for sizing. The weak xp
@@ -27,17 +28,21 @@ TOP_SLICE_VIEWS ?= $(SLICE_RESULTS)
 # Build the slice abstract first, unless views from elsewhere are named
 TOP_SLICE_TARGET ?= $(if $(filter $(SLICE_RESULTS),$(TOP_SLICE_VIEWS)),slice-abstract)
 TOP_SLICE_FILES = $(addprefix $(abspath $(TOP_SLICE_VIEWS))/,rsm_slice.lef rsm_slice_slow.lib rsm_slice_fast.lib)
-TOP_SLICE_GDS = $(abspath $(TOP_SLICE_VIEWS))/6_final.gds
+# The slice's layout, merged into the top's GDS at the end. make signoff builds the top on the
+# committed slice views while the slice is built, and names the GDS of the slice it built.
+TOP_SLICE_GDS ?= $(abspath $(TOP_SLICE_VIEWS))/6_final.gds
 
 # Run the flow's own steps one at a time, since its goals depend on each other in order and a
 # parallel make above this one would otherwise start them together.
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) SLICE_GDS=$(TOP_SLICE_GDS) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # Stage inputs
-# The slice abstract is an input of every stage from synthesis on. Of this file's own settings,
-# the barred cells and the thread count shape the results, and they are hashed by themselves.
+# The slice abstract is an input of every stage from synthesis on, hashed by file name and
+# content, so that the committed views and the same files from the slice's build give one hash.
+# Of this file's own settings, the barred cells and the thread count shape the results, and they
+# are hashed by themselves.
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SETTINGS = flow/rsm_top/config.mk constraints/rsm_top/flow.sdc constraints/rsm_top/func.sdc
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SETTINGS) flow/common/synth.tcl
@@ -59,7 +64,8 @@ TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/ec
 define top_stage
 	@mkdir -p $(TOP_HASHES)
 	@hash=$$( (echo "$(TOP_DONT_USE) $(TOP_THREADS) $(TOP_ROUTE_THREADS)"; cat $(3); \
-	  for file in $(2) $(TOP_SLICE_FILES); do echo "$$file"; cat "$$file"; done) | sha256sum | cut -d' ' -f1); \
+	  for file in $(2); do echo "$$file"; cat "$$file"; done; \
+	  for file in $(TOP_SLICE_FILES); do basename "$$file"; cat "$$file"; done) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(TOP_HASHES)/$(1).sha256 2>/dev/null)" ]; then \
 	  echo "rsm_top $(1): inputs unchanged"; \
 	else \
