@@ -361,3 +361,30 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - not run
      - 110,298 die
+   * - Slice, rebuilt a third time from an empty build folder, and its views committed
+     - slice, routed, timing ECO, GDS, whole sign-off (SIGNOFF PASS)
+     - 45,943
+     - +4.1 (sign-off)
+     - 0.0
+     - +1.6 (sign-off)
+     - 0
+     - 0
+     - 16,075 die
+   * - Top, trial to detailed route on the slice's clock-tree-stage views
+     - top, global route, two passes of detailed route (stopped)
+     - not counted
+     - +13.1 (global route)
+     - not recorded
+     - +5.0 (global route)
+     - 0
+     - 18,040 router violations after the first pass
+     - 110,298 die
+   * - Top, on the committed slice views, to global route
+     - top, global route with the clock repair (stopped at detailed route)
+     - not counted
+     - -0.6 (global route, after the clock repair)
+     - not recorded
+     - -38.8 (global route, after the clock repair)
+     - 0
+     - not run
+     - 110,298 die

@@ -29,7 +29,12 @@ block*, settings of a912598): routed with no violation in six passes, and its wh
 with `--record` gives **SIGNOFF PASS** at `rsm_slice`. Its drc miss of the last run is mended by
 covering each bank supply pin with one M4 shape as tall as the grown via pads. Rebuilt from an
 empty build folder with the committed flow (record *Slice, rebuilt from an empty build folder*,
-sign-off at 0ded40d), it gave SIGNOFF PASS again with every recorded figure unchanged.
+sign-off at 0ded40d), it gave SIGNOFF PASS again with every recorded figure unchanged, and a
+third build from an empty folder (record *Slice, rebuilt a third time from an empty build folder,
+and its views committed*, sign-off at f7744b5) gave the same router counts, ECO figures and
+SIGNOFF PASS. Its LEF and SS and FF models are now committed in `flow/rsm_slice/views`, and
+`make signoff` builds the top on them while it builds the slice, then checks that the slice build
+wrote the same files (plan, section *Build order*).
 
 The top's last complete run is still its first routed database on the square slice (settings of
 2fa4128, record *Top, whole sign-off run on the ECO database*): SIGNOFF FAIL, with electrical,
@@ -49,6 +54,15 @@ rebuilt slice's views. The top's final stage now adds a hold step after the flav
 puts delay cells in front of the endpoints the swaps leave and routes the changed nets again
 (plan, section *Timing ECO*); it has not yet run on the top.
 
+The top was built again to global route on the committed slice views (record *Top, on the
+committed slice views, to global route*, f7744b5): no overflow, and the clock repair's figures
+equal those of the run before line for line. The PSM estimate on that database reads VDD_AON
+12.61 mV and VSS 13.04 mV against the 13.44 mV limit, within it but above the 12.1 mV the strip
+grid was designed for. A trial top routed on the slice's clock-tree-stage views (record *Top,
+trial to detailed route on the slice's clock-tree-stage views*) shows where the route's time
+goes: global route's over-full edges all lie in and under the register-file column, and the
+router's first two passes took 66 and 88 minutes on six threads (18,040 and 4,054 violations).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +4.1 ps; top +2.2 ps in `func` (square outline) | sign-off (a912598; 2fa4128) |
@@ -57,7 +71,7 @@ puts delay cells in front of the endpoints the swaps leave and routes the change
 | Slice utilization | 56% | 55.6% routed (61.3% cells and macros over the core) | `scripts/check_floorplan.tcl` (a912598) |
 | Top channels | 10 µm at most | 5.184 µm between slices, 5.130 µm to the strip (computed on the 3:1 outline) | `flow/rsm_top/outline.tcl` |
 | SLVT share | 35% at most at each level | slice 11.4%, top 5.1% (square outline) | `scripts/check_slvt.tcl` (a912598; 2fa4128) |
-| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.316% (2.21 mV) on the full-rate push window, 0.316% to 0.317% at the four slices' bump offsets (record *Slice, IR at each slice's bump offset*); top on the square outline **VDD_AON 2.997%**, **VSS 2.674%**; PSM estimate of the new strip grid on a trial placement: VDD_AON 1.71%, VSS 1.69%, VDD_RT 0.74% (estimate, not calibrated) | sign-off (a912598; 2fa4128); record *Top, strip grid for the peak window (estimate)* |
+| Static IR drop at peak | 0.48% slice, 1.92% top | slice 0.316% (2.21 mV) on the full-rate push window, 0.316% to 0.317% at the four slices' bump offsets (record *Slice, IR at each slice's bump offset*); top on the square outline **VDD_AON 2.997%**, **VSS 2.674%**; PSM estimate of the new strip grid on a trial placement: VDD_AON 1.71%, VSS 1.69%, VDD_RT 0.74%, and on the top's global-routed database VDD_AON 1.80%, VSS 1.86%, VDD_RT 0.74% (estimates, not calibrated) | sign-off (a912598; 2fa4128); records *Top, strip grid for the peak window (estimate)* and *Top, on the committed slice views, to global route* (f7744b5) |
 | Power on the peak window | none set | slice 32.6 mW on the full-rate push phase (8.000 operations and 1.000 W beats a cycle) | sign-off (a912598) |
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
 | Throughput | 8 operations a cycle peak, 6 sustained | 8.000 in the conflict-free phase; 6.337 sustained | bench run `workload` (7fd976e) |
@@ -94,13 +108,17 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
 * Top clock slew and port-register skew: mended on the global route's parasitics (record *Top,
   clock repair on the global route*), not yet measured on a routed top.
 * Top IR: the new grid's estimate is not yet calibrated against sign-off, which measures IR only
-  on a routed top.
+  on a routed top, and on the top's global-routed database it leaves only 3% to 6% of the limit
+  (VSS 13.04 mV, VDD_AON 12.61 mV, against 13.44 mV).
 * Flat timing across both levels has not given a result on a routed top yet.
 * The clean-checkout `make signoff`: both levels from synthesis take longer than one working
-  session on this machine (the slice about four hours, the top about seven), so it has not been
-  run in one piece. The slice's part has been run from an empty build folder and passes. The
-  stages rerun only when their inputs' content changes, so such a run can go on from the stages
-  it has finished.
+  session on this machine, and the build folder has not outlasted a session. `make signoff` now
+  builds the top beside the slice on the committed slice views, which saves the slice's four
+  hours on the top's path, but the top's detailed route (40 passes and about five hours on twelve
+  threads last time, 35 of the passes in a tail of 30 to 6 violations) still makes the whole run
+  longer than a session. The cause of that tail is not yet found. The slice's part has been run
+  from an empty build folder three times and passes. The stages rerun only when their inputs'
+  content changes, so such a run can go on from the stages it has finished.
 * The top's hold after routing: the flow read -16.5 ps on 58 endpoints after the flavour swaps on
   the last routed top. The new hold step of the final stage has run only on a small stock design.
 * Three surviving slice mutants, argued equivalent in use (record *Slice, the three surviving
@@ -131,6 +149,7 @@ OpenROAD-flow-scripts installs it.
 | `make top-ir-estimate` | a PSM estimate of the top's static IR drop on each net from the bump map (`IR_ESTIMATE_ODB`) |
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
 | `make slice-final`, `make top-final` | each level's flow to GDS |
+| `make slice-views-commit`, `make slice-views-check` | copy the routed slice's LEF and SS and FF models into `flow/rsm_slice/views`, on which `make signoff` builds the top; compare them with the slice build's |
 | `make images` | pictures of the placed and routed levels |
 | `make check-cases` | the project's own checks on bad inputs, each of which must fail (about 3 minutes; reads the placed slice and top) |
 
