@@ -61,7 +61,8 @@ equal those of the run before line for line. The PSM estimate on that database r
 grid was designed for. A trial top routed on the slice's clock-tree-stage views (record *Top,
 trial to detailed route on the slice's clock-tree-stage views*) shows where the route's time
 goes: global route's over-full edges all lie in and under the register-file column, and the
-router's first two passes took 66 and 88 minutes on six threads (18,040 and 4,054 violations).
+router's first three passes took 66, 88 and about 75 minutes on six threads (18,040, 4,054 and
+3,156 violations).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
