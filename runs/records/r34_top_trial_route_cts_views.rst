@@ -49,8 +49,8 @@ The first pass took 66 minutes on six threads (cpu 6 h 20 min) and ended with 18
    eolKeepOut           0   4449      0   1085      0   1479      0    153      0     29      0     16
 
 The second pass took 88 minutes, longer than the first, and ended with 4,054 violations (4,445
-after the recount); the third took about 75 minutes and ended with 3,156 (3,554), and the fourth
-was still running after 43 minutes when the session had to end. The router writes its first violation report after the fifth pass, which
+after the recount); the third took about 75 minutes and ended with 3,156 (3,554), and the fourth took
+about an hour and ended with 339 (357). The fifth was running when the session had to end. The router writes its first violation report after the fifth pass, which
 this session did not reach before it had to land, so the cause of the long tail is not yet found;
 the pass-by-pass counts and the reports after the fifth and tenth passes are the next reading.
 
