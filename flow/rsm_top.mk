@@ -10,10 +10,12 @@ TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 
 # Placement and repair results depend on the thread count, so it is fixed here.
 TOP_THREADS := 6
-# Detailed routing runs beside the slice's router in make signoff, on seven threads so that the
-# two take the machine's 15 cores. The router scales poorly with threads: its first pass on the
-# 3:1 top took 43 minutes on twelve threads alone and 66 minutes on six beside the slice's.
-TOP_ROUTE_THREADS := 7
+# Detailed routing runs on twelve threads, the count on which the router has taken the 3:1 top to
+# 0 violations (40 passes, about five hours). On a clean build it overlaps the slice's router
+# (eight threads) for about two and a half hours, and the two then share the machine's 15 cores.
+# The router's results depend on its thread count, so the count is hashed into the route stage
+# and the stages after it, and not into the stages before.
+TOP_ROUTE_THREADS := 12
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on the command line.
 # DFFHQx4 has no scan twin, and scan flops and clock gates stay usable for sizing. The weak xp
@@ -60,10 +62,11 @@ TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/ec
   flow/common/power_vias.tcl $(TOP_SLICE_GDS)
 
 # Run a stage when the content of its inputs has changed
-# $(1) stage, $(2) inputs, $(3) hash of the stage before, $(4) output, $(5) ORFS targets
+# $(1) stage, $(2) inputs, $(3) hash of the stage before, $(4) output, $(5) ORFS targets,
+# $(6) settings of this stage alone
 define top_stage
 	@mkdir -p $(TOP_HASHES)
-	@hash=$$( (echo "$(TOP_DONT_USE) $(TOP_THREADS) $(TOP_ROUTE_THREADS)"; cat $(3); \
+	@hash=$$( (echo "$(TOP_DONT_USE) $(TOP_THREADS)$(if $(6), $(6))"; cat $(3); \
 	  for file in $(2); do echo "$$file"; cat "$$file"; done; \
 	  for file in $(TOP_SLICE_FILES); do basename "$$file"; cat "$$file"; done) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(TOP_HASHES)/$(1).sha256 2>/dev/null)" ]; then \
@@ -101,7 +104,7 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_HASHES)/grt.sha256,$(TOP_RESULTS)/5_route.odb,\
-	  NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route threads $(TOP_ROUTE_THREADS))
 
 # Timing ECO, the final database and report, and the GDS with the slices' layout merged
 # The flavour swaps come first, then delay cells in front of the hold endpoints that the swaps
