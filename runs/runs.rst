@@ -388,3 +388,21 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - not run
      - 110,298 die
+   * - Top, routed on the committed slice views, and the router's tail
+     - top, detailed route and swap ECO (hold step stopped, RSZ-3017)
+     - not counted
+     - +4.3 (flow extraction, after the swap ECO)
+     - 0.0
+     - -16.5 (flow extraction, 58 endpoints)
+     - 0
+     - 0 router violations after 40 passes
+     - 110,298 die
+   * - Top, trials of a slice trunk of minimum width
+     - top, global route with the clock repair (two trials)
+     - not counted
+     - -52.5 and -73.0 (global route, after the clock repair)
+     - not recorded
+     - -32.5 and -35.5 (global route, after the clock repair)
+     - 0
+     - not run
+     - 110,298 die

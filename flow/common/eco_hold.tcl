@@ -92,6 +92,7 @@ global_route -start_incremental
 set db [ord::get_db]
 set added 0
 set skipped {}
+set held_ends {}
 set changed_nets {}
 set index 0
 foreach item $ends {
@@ -105,6 +106,12 @@ foreach item $ends {
   for {set chain 0} {$chain < $max_chain && [pin_slack $pin min] < $margin} {incr chain} {
     set net [$iterm getNet]
     set before_hold [pin_slack $pin min]
+    # A net held dont_touch takes no cell: at the top these are the traversal nets from the
+    # VDD_RT port buffers to the slice pins, where an always-on delay cell would need a clamp.
+    if {[$net isDoNotTouch]} {
+      lappend held_ends "$name (hold [format %.1f $before_hold] ps, net [$net getName] held dont_touch)"
+      break
+    }
     set room [expr {[pin_slack $pin max] - $setup_floor}]
     if {$room < $min_room} {
       lappend skipped "$name (hold [format %.1f $before_hold] ps, setup room [format %.1f $room] ps)"
@@ -147,6 +154,9 @@ foreach item $ends {
 puts "Hold ECO: $added delay cells added"
 foreach item $skipped {
   puts "Hold ECO: no room for a delay cell in front of $item"
+}
+foreach item $held_ends {
+  puts "Hold ECO: no delay cell in front of $item"
 }
 
 # Place the new cells and give the rows their fill again

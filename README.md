@@ -54,6 +54,17 @@ rebuilt slice's views. The top's final stage now adds a hold step after the flav
 puts delay cells in front of the endpoints the swaps leave and routes the changed nets again
 (plan, section *Timing ECO*); it has not yet run on the top.
 
+The top on the committed slice views was then routed in detail by `make signoff` at 870bbb0 on
+twelve threads: 0 violations after 40 passes in 5 h 04 min, pass by pass as in the run before
+(record *Top, routed on the committed slice views, and the router's tail). The router's 35-pass
+tail lies wholly on the slice clock trunk's nets, whose rule of twice the minimum width the deck
+forbids on M4 to M7 (wire ends of an even multiple of the minimum width, and vias narrower than
+their wire); sign-off's drc check will count those markers, and the top's drc stays open. Two
+trials of a trunk of minimum width lost 50 to 70 ps of boundary setup at global route (record
+*Top, trials of a slice trunk of minimum width*), so the trunk needs rebalancing before the rule
+can change. The hold step of the final stage stopped on its first run on the top at a dont_touch
+traversal net (RSZ-3017); it now leaves such endpoints as they are, and the final stage runs again.
+
 The top was built again to global route on the committed slice views (record *Top, on the
 committed slice views, to global route*, f7744b5): no overflow, and the clock repair's figures
 equal those of the run before line for line. The PSM estimate on that database reads VDD_AON
