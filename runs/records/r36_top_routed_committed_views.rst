@@ -61,3 +61,32 @@ That pin's net runs from a traversal port's VDD_RT buffer to the slice, and the 
 dont_touch, because an always-on cell on it would need a clamp of its own. The hold step now
 leaves an endpoint on a dont_touch net as it is and names it in its log, and the top's final
 stage was started again with that change.
+
+The final stage, run again
+--------------------------
+
+With the change, the hold step found 99 endpoints below its 5 ps margin and put delay cells in
+front of the four it may touch:
+
+.. code-block:: text
+
+   Hold ECO: HB1xp67_ASAP7_75t_R in front of u_slice0/scan_in[2], hold -4.7 -> 11.7 ps, setup 471.5 ps
+   Hold ECO: HB3xp67_ASAP7_75t_R in front of u_slice1/scan_in[2], hold -3.9 -> 11.3 ps, setup 444.3 ps
+   Hold ECO: HB4xp67_ASAP7_75t_R in front of u_slice1/scan_in[3], hold -0.6 -> 4.0 ps, setup 471.0 ps
+   Hold ECO: HB1xp67_ASAP7_75t_R in front of u_slice1/scan_in[3], hold 4.0 -> 14.9 ps, setup 440.9 ps
+   Hold ECO: HB1xp67_ASAP7_75t_R in front of u_refill_unit.return_tag_q[2]$_DFF_P_/D, hold 4.8 -> 17.2 ps, setup 188.9 ps
+   Hold ECO: 5 delay cells added
+
+The other 95 are slice traversal pins on dont_touch nets: 76 traversal request pins of u_slice2,
+13 of u_slice3, and the six response-ready pins of all four slices. 55 of them are below 0, the
+worst -16.5 ps at u_slice2/trv_rsp1_ready, then -11.8 ps at u_slice2/trv_rsp0_ready and -11.4 ps
+at u_slice2/trv_req0_entry1[3]. These are paths from the traversal input ports through their
+VDD_RT port buffers into the slices, and u_slice2 and u_slice3 are the slices whose clk pins the
+clock tree stage left latest at FF against their link registers (+17.9 ps and +17.1 ps, against
+-0.4 ps and +8.1 ps for u_slice0 and u_slice1). A later capture clock shortens hold on those
+inputs, so the misses follow the trunk's balance at FF. The remedy lies in the trunk or in slower
+traversal port buffers (they may be sized, and a delay cell of the VDD_RT rows would need no
+clamp), not in the hold step.
+
+The router of the hold step then started on the whole top (track assignment of every net, its
+first pass at 10% after six minutes), and the session's time ran out before the final stage ended.
