@@ -974,6 +974,17 @@ reached within 1 ps of each other at SS and at FF (run record *Top, trial builds
 outline*). The trunk's nets are routed at twice the width and spacing, and the global route
 keeps the clock's inner nets on M5 to M7.
 
+That width is wrong and is to be replaced. The deck allows no M4 to M7 wire end of an even multiple
+of the layer's minimum width (M4.W.3 to M7.W.3) and requires every via to be exactly as wide as
+its wire (V3.M4.AUX.2 to V6.M7.AUX.2), and the router's 35-pass tail on the routed top lay wholly
+on the trunk's M4 (run record *Top, routed on the committed slice views, and the router's tail*).
+At the minimum width the east span, which crosses the register-file column, routed 16 ps slower
+than the west one, and the root delay cells chosen at FF then cost the boundary 50 to 70 ps of
+setup at SS (run record *Top, trials of a slice trunk of minimum width*). The trunk at the
+minimum width needs its spans kept on the upper layers alike, and its root delay chosen against
+both corners, before it replaces the present rule. Those trials also showed that u_slice2 and
+u_slice3, the latest slices at FF, are where the traversal inputs miss hold on the routed top.
+
 The top's registers must be clocked together with the slices' registers, which lie behind the
 trunk (about 240 to 260 ps at SS and 130 to 145 ps at FF to the pins) and the slice's own tree
 (280.8 ps at SS and 160.5 ps at FF in the routed 3:1 slice, run record *Slice, reshaped for the 3:1
