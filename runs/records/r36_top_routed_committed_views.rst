@@ -88,5 +88,9 @@ inputs, so the misses follow the trunk's balance at FF. The remedy lies in the t
 traversal port buffers (they may be sized, and a delay cell of the VDD_RT rows would need no
 clamp), not in the hold step.
 
-The router of the hold step then started on the whole top (track assignment of every net, its
-first pass at 10% after six minutes), and the session's time ran out before the final stage ended.
+The router of the hold step then worked over the whole top, not only near the changed nets as
+it had on the stock design: it assigned tracks to every net, and its first pass read 0, 282 and
+367 violations at 10, 20 and 30% after about six, nine and twelve minutes. The session's time ran
+out before the final stage ended, so no final database, sign-off run or own check of the final
+top comes from this run. Why the router does not start from the existing wires here is not yet
+found.

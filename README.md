@@ -63,7 +63,12 @@ their wire); sign-off's drc check will count those markers, and the top's drc st
 trials of a trunk of minimum width lost 50 to 70 ps of boundary setup at global route (record
 *Top, trials of a slice trunk of minimum width*), so the trunk needs rebalancing before the rule
 can change. The hold step of the final stage stopped on its first run on the top at a dont_touch
-traversal net (RSZ-3017); it now leaves such endpoints as they are, and the final stage runs again.
+traversal net (RSZ-3017); it now leaves such endpoints as they are. Run again, it mended 4
+endpoints and left 95 on traversal pins of u_slice2 and u_slice3 and on the response-ready pins,
+55 of them below 0 and the worst -16.5 ps, which follows those slices' late clk pins at FF. Its
+router then worked over the whole top rather than near the changed nets, and the final stage did
+not end within the session, so the top still has no final database or sign-off run on the 3:1
+outline.
 
 The top was built again to global route on the committed slice views (record *Top, on the
 committed slice views, to global route*, f7744b5): no overflow, and the clock repair's figures
