@@ -1088,7 +1088,7 @@ Build order
 -----------
 
 The slice takes about four hours from synthesis to its views, and the top about seven on those
-views, with detailed routing five of them; the two in a row are longer than a session on the
+views, with detailed routing five of them on twelve threads; the two in a row are longer than a session on the
 build machine, whose build folder does not outlast it. ``make signoff`` therefore builds the top
 on slice views committed in the repository (``flow/rsm_slice/views``: the LEF and the SS and FF
 timing models of the routed slice) while it builds the slice beside it. The slice flow is

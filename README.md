@@ -132,12 +132,19 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
   session on this machine, and the build folder has not outlasted a session. `make signoff` now
   builds the top beside the slice on the committed slice views, which saves the slice's four
   hours on the top's path, but the top's detailed route (40 passes and about five hours on twelve
-  threads last time, 35 of the passes in a tail of 30 to 6 violations) still makes the whole run
-  longer than a session. The cause of that tail is not yet found. The slice's part has been run
+  threads, 35 of the passes in a tail of 30 to 6 violations) still makes the whole run longer
+  than a session. The tail lies wholly on the slice clock trunk's wide wires (record *Top, routed
+  on the committed slice views, and the router's tail*).
+* The slice clock trunk's rule of twice the minimum width is illegal in the deck (M4.W.3 to
+  M7.W.3, and vias narrower than their wire). A trunk of minimum width lost 50 to 70 ps of
+  boundary setup in two trials at global route (record *Top, trials of a slice trunk of minimum
+  width*), and needs rebalancing before it replaces the rule. The slice's part has been run
   from an empty build folder three times and passes. The stages rerun only when their inputs'
   content changes, so such a run can go on from the stages it has finished.
-* The top's hold after routing: the flow read -16.5 ps on 58 endpoints after the flavour swaps on
-  the last routed top. The new hold step of the final stage has run only on a small stock design.
+* The top's hold after routing: -16.5 ps after the flavour swaps. The hold step of the final stage
+  mends the endpoints it may touch, but 95 of the 99 below its margin are traversal pins of
+  u_slice2 and u_slice3 and response-ready pins, on dont_touch nets, 55 of them below 0. Its
+  router reworks the whole top, which did not end within the session.
 * Three surviving slice mutants, argued equivalent in use (record *Slice, the three surviving
   mutants*), and a test gap found with them: no run holds an applied operation in the replay
   queue for a whole refill round trip.
