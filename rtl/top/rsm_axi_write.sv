@@ -227,11 +227,11 @@ module rsm_axi_write #(
 
   // Match tracked writes against a refill
   logic [TRACK_DEPTH-1:0] track_match;
-  logic [3:0]             block_distance [TRACK_DEPTH];
+  logic [4:0]             block_distance [TRACK_DEPTH];
 
   for (genvar i = 0; i < TRACK_DEPTH; i++) begin : gen_raw
-    assign block_distance[i] = raw_block - track_block[i];
-    assign track_match[i] = track_valid[i] && (track_slice[i] == raw_slice) && (track_slot[i] == raw_slot) && (block_distance[i] <= {2'd0, track_length[i]});
+    assign block_distance[i] = {1'b0, raw_block} - {1'b0, track_block[i]};
+    assign track_match[i] = track_valid[i] && (track_slice[i] == raw_slice) && (track_slot[i] == raw_slot) && (block_distance[i] <= {3'd0, track_length[i]});
   end
 
   always_ff @(posedge clk) begin

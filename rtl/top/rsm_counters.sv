@@ -23,10 +23,12 @@ module rsm_counters (
   logic [3:0] ops_sum;
   logic [2:0] drop_sum;
   logic [3:0] restart_sum;
+  logic [3:0] conflict_sum;
   logic [3:0] increment [8];
 
   assign ops_sum = {2'd0, slice_ops[0]} + {2'd0, slice_ops[1]} + {2'd0, slice_ops[2]} + {2'd0, slice_ops[3]};
   assign drop_sum = {2'd0, slice_drop[0]} + {2'd0, slice_drop[1]} + {2'd0, slice_drop[2]} + {2'd0, slice_drop[3]};
+  assign conflict_sum = {3'd0, slice_conflict[0]} + {3'd0, slice_conflict[1]} + {3'd0, slice_conflict[2]} + {3'd0, slice_conflict[3]};
   assign restart_sum = {2'd0, slice_restart[0]} + {2'd0, slice_restart[1]} + {2'd0, slice_restart[2]} + {2'd0, slice_restart[3]};
 
   always_ff @(posedge clk) begin
@@ -42,7 +44,7 @@ module rsm_counters (
       increment[4] <= restart_sum;
       increment[5] <= {3'd0, write_error};
       increment[6] <= {3'd0, read_error};
-      increment[7] <= {3'd0, |slice_conflict};
+      increment[7] <= conflict_sum;
     end
   end
 

@@ -68,7 +68,7 @@ module rsm_write_queue (
   logic [1:0] run_length;
   logic       stage_link;
 
-  assign stage_link = (stage_slice == last_slice) && (stage_slot == last_slot) && (stage_block == last_block + 4'd1) && (run_length != 2'd3);
+  assign stage_link = (stage_slice == last_slice) && (stage_slot == last_slot) && ({1'b0, stage_block} == {1'b0, last_block} + 5'd1) && (run_length != 2'd3);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
