@@ -11,13 +11,14 @@ west edge. The ports and registers are specified in *Vinca-RSM Interface*, and t
 *Vinca-RSM Specification*.
 
 The design is not signed off. Its open items stand in ``signoff/pending``, and the README gives
-the targets against the measured results. The slice has been rebuilt on its 139.104 x 115.56 µm
-outline, which gives a block of about 3:1, and passes its whole sign-off run (run record *Slice,
-reshaped for the 3:1 block*). The top has not yet been routed on that slice. The top's measured
+the targets against the measured results. The slice is routed on its 139.104 x 115.56 µm
+outline, which gives a block of about 3:1, and passes its whole sign-off run (run records
+*Slice, reshaped for the 3:1 block* and *Slice, rebuilt a third time from an empty build folder,
+and its views committed*). The top has been routed on that slice (*Top, routed on the 3:1 outline
+with the clock repair*), but it has had no sign-off run on this outline. The top's sign-off
 figures below therefore come from a run on the earlier outline (slice 126.468 x 126.9 µm, block
 524.448 x 203.31 µm) and name that run by its record title or its row in the runs table. Figures
-for the block's new outline are computed from the flow's scripts and say so, and any other figure
-of the new outline is marked as not yet measured.
+for the block's new outline that were computed from the flow's scripts say so.
 
 
 Outline and orientation
@@ -25,8 +26,8 @@ Outline and orientation
 
 The outline follows from the slice's LEF by the rule in ``flow/rsm_top/outline.tcl``, with the
 channel (5 µm), the port-buffer band (8 rows) and the strip height (64.8 µm) of the top's flow
-settings. The figures below were computed with that script from a slice of 139.104 x 115.56 µm.
-No database has been built on this outline yet.
+settings. The figures below were computed with that script from a slice of 139.104 x 115.56 µm,
+and the routed slice and top of the run records have this outline.
 
 =============================== =========================================================
 Item                            Current outline (computed)
@@ -115,22 +116,20 @@ Bumps stand on a 50 µm array centred on the die. Rows that lie wholly over the 
 VDD_AON and VSS, rows below it VDD_RT and VSS, in one checkerboard. Each bump lands through a
 20 µm square pad, and the M9 straps are phased to the bump columns, so that every pad covers
 three straps of each of its nets. Your bump grid must therefore land exactly on the block's bump
-positions. The bump map in ``signoff/rsm_top.bumps.toml`` was written by ``make bumps`` for the
-earlier outline:
+positions. The bump map in ``signoff/rsm_top.bumps.toml`` is written by ``make bumps`` from the
+slice's LEF, and it has 12 columns at x = 12.28 + 50k µm (k = 0 to 11) in these rows:
 
-=============== ======================== ========================================
-Row (y, µm)     Over                     Bumps (columns at x = 12.224 + 50k µm)
-=============== ======================== ========================================
-26.655          slices                   6 VDD_RT, 5 VSS
-76.655          slices                   5 VDD_RT, 6 VSS
-126.655         slices                   6 VDD_RT, 5 VSS
-176.655         strip                    5 VDD_AON, 6 VSS
-=============== ======================== ========================================
+=============== ======================== =========================================
+Row (y, µm)     Over                     Bumps, west to east
+=============== ======================== =========================================
+13.59           slices                   6 VDD_RT, 6 VSS, starting with VDD_RT
+63.59           slices                   6 VDD_RT, 6 VSS, starting with VSS
+113.59          slices                   6 VDD_RT, 6 VSS, starting with VDD_RT
+163.59          strip                    6 VDD_AON, 6 VSS, starting with VSS
+=============== ======================== =========================================
 
-That is 44 bumps: 17 VDD_RT, 5 VDD_AON and 22 VSS. The bump map of the current outline is not
-yet written. Centred on the 191.97 µm die, the array would have 12 columns and 4 rows, and its
-third row (y = 120.985 µm) would straddle the strip edge at y = 126.09 µm, which
-``scripts/bump_map.tcl`` rejects. The bump rows of the current outline are therefore still open.
+That is 48 bumps: 18 VDD_RT, 6 VDD_AON and 24 VSS. Every row lies wholly over the slice row or
+wholly over the strip (y = 126.09 to 190.89 µm).
 
 IR drop
 -------
@@ -150,31 +149,34 @@ total    3.0%                 2.4%            16.8 mV
 
 The peak is the full-rate push phase of the testbench run ``workload``, from 5472.8 to
 6272.7 ns, in which every port pushes each cycle (8.000 operations a cycle) and AXI writes one
-beat a cycle. Sign-off has not yet measured power over it. Over the earlier window, the
-spill-saturated phase at 6.3 operations a cycle, sign-off measured 33.3 mW for a slice (*Slice,
-rebuilt from the synthesis that keeps memory words and read registers*) and 64.3 mW in the top's
-run (*Top, whole sign-off run on the ECO database*), and the peak draws more. Sign-off takes the SRAM power as an estimate from an abstract model,
+beat a cycle. Over it, sign-off measured 32.6 mW for the slice on the current outline (*Slice,
+reshaped for the 3:1 block*). The top has not been measured over it. Over the earlier window,
+the spill-saturated phase at 6.3 operations a cycle, the top's run on the earlier outline
+measured 64.3 mW (*Top, whole sign-off run on the ECO database*). Sign-off takes the SRAM power
+as an estimate from an abstract model,
 2.0 mW for each ``fakeram_256x64`` (8.0 mW a slice) and 1.5 mW for each ``fakeregfile_64x64``
 (12.0 mW in the top).
 
-The slice figures below come from *Slice, rebuilt from the synthesis that keeps memory words and
-read registers*, at u_slice2's bump offset, which gave the largest drop of the four. The top's
-come from *Top, whole sign-off run on the ECO database*, and the PSM estimate on the placed top
-with the grid of 2f082ba from *Top, clock balance, port buffers, power vias and the strip grid*.
+The slice figures below come from *Slice, IR at each slice's bump offset*, on the current
+outline, and give the worst of the four offsets. The top's come from *Top, whole sign-off run on
+the ECO database*, on the earlier outline, and the PSM estimate on the placed top with the grid
+of 2f082ba from *Top, clock balance, port buffers, power vias and the strip grid*.
 
 ============ ============ ========================== ===========================
-Rail         Level        At peak, earlier outline   PSM estimate (placed top)
+Rail         Level        At peak                    PSM estimate (placed top)
 ============ ============ ========================== ===========================
-VDD (VDD_RT) slice        0.245%
-VSS          slice        0.255%
-VDD_RT       top          within 1.92%
-VDD_AON      top          **2.997%** (21.0 mV)       1.82%
-VSS          top          **2.674%** (18.7 mV)       1.61%
+VDD (VDD_RT) slice        0.292% (current outline)
+VSS          slice        0.317% (current outline)
+VDD_RT       top          within 1.92% (earlier)
+VDD_AON      top          **2.997%** (21.0 mV,       1.82%
+                          earlier)
+VSS          top          **2.674%** (18.7 mV,       1.61%
+                          earlier)
 ============ ============ ========================== ===========================
 
 The top's VDD_AON and VSS drops are open in ``signoff/pending``. The PSM figures spread 30 mW of
 cells by area and take 32 mW a slice and 1.5 mW a register file, and they are not sign-off
-figures. No IR drop has been measured on the current outline at either level.
+figures. The top's drop has not been measured on the current outline.
 
 
 Power domains and sequence
@@ -204,9 +206,11 @@ turns VDD_RT on, drops ``pwr_off_req`` once the supply is stable and waits for `
 fall. The ``clk`` part of the sequencer follows the synchronized level of the request, not its
 edges, so if VDD_RT is off when ``rst_n`` is released, ``pwr_off_req`` must already be 1.
 
-The steps below are counted at the sequencer's outputs, from its RTL (``rsm_power_sequencer``).
-Each crossing can take one more cycle of its synchronizer. The totals were computed for ``clk`` at
-900 MHz and ``pclk`` at 100 MHz, from the ``pclk`` edge that changes the request.
+The steps below are counted at the sequencer's outputs, from its RTL (``rsm_power_sequencer``),
+for ``clk`` at 900 MHz and ``pclk`` at 100 MHz. ``pwr_off_ack`` rises on the 4th ``pclk`` edge
+after the edge that raises the request, and falls on the 5th after the edge that drops it. Each
+crossing can take one more cycle of its synchronizer, which makes the bound the 5th edge for a
+rise and the 6th for a fall.
 
 =============================== ================================== ==================================
 Step                            Power-off (request rises)          Power-on (request falls)
@@ -218,7 +222,7 @@ slice clocks in reset           8 cycles, then stopped             16 cycles, th
 isolation                       closed since the first step        ``iso_en`` released 1 cycle later
 state to ``pclk``               1 ``clk`` and 2 ``pclk`` cycles    1 ``clk`` and 2 ``pclk`` cycles
 acknowledge                     set 1 ``pclk`` cycle later         cleared 1 ``pclk`` cycle later
-total                           4 ``pclk`` cycles                  5 ``pclk`` cycles
+``pwr_off_ack`` changes on       4th ``pclk`` edge, 5th at most     5th ``pclk`` edge, 6th at most
 =============================== ================================== ==================================
 
 The clamps close on the edge that asserts ``iso_en``, and the slice flops, which reset
@@ -242,7 +246,8 @@ Reset alone    What it does
                ``clk`` copy of the configuration. The sequencer resets the slices with their
                clocks running and then follows the request again. The APB registers, the
                committed configuration and ``pwr_off_ack`` keep their values, and the copy is
-               reloaded from the committed configuration after the release.
+               reloaded from the committed configuration after the release. The acknowledge can
+               still complete a sequence step that ended before ``rst_n`` was asserted.
 ``presetn``    Returns the APB registers to their reset values, so ``CTRL.ENABLE`` falls,
                ``req_ready`` falls and the operations in flight complete. The ``clk`` copy, the
                counters, the stacks and the engine are kept. ``pwr_off_ack`` is loaded with the
@@ -336,6 +341,7 @@ Mode      ``rsm_top``                              ``rsm_slice``                
 ``iso``   ``constraints/rsm_top/iso.sdc``          none                                 as ``func``, and ``iso_en`` 1
                                                                                         at the sequencer's flop
 ``shift`` ``constraints/rsm_top/shift.sdc``        ``constraints/rsm_slice/shift.sdc``  ``scan_mode`` 1, ``scan_en`` 1
+                                                                                        at the scan flops' SE pins
 ========= ======================================== ==================================== ==============================
 
 ``iso.sdc`` reads ``func.sdc`` from its own folder, so you keep the two together. It finds the
@@ -355,6 +361,7 @@ Ports                        Clock    ``func``               ``iso``            
 ``scan_in[17:0]``            ``clk``  250 / 0 ps             250 / 0 ps             2.5 / 0 ns
 ``scan_in[18]``              ``pclk`` 2.5 / 0 ns             2.5 / 0 ns             2.5 / 0 ns
 ``scan_out[18:0]``           chain    not timed              not timed              2.5 / 0 ns
+``scan_en``                  ``clk``  held at 0              held at 0              2.5 / 0 ns
 ``rst_n``, ``presetn``       own      0, bounded (below)     0, bounded (below)     250 / 0 ps
 ============================ ======== ====================== ====================== ======================
 
@@ -389,6 +396,11 @@ Every timing exception, with its reason as the constraints give it:
      - The chains shift only in ``shift``. With ``scan_en`` at 0 nothing reads the scan outputs,
        and the paths from the east slices' clamps to the west edge would otherwise be timed at
        1.111 ns.
+   * - ``set_max_delay 5000 -ignore_clock_latency`` from ``scan_en`` to ``pclk``
+     - ``shift``
+     - ``scan_en`` is timed from ``clk`` and also reaches the ``pclk`` clock gates and chain 18.
+       It is held through the shift, so its bound there is half the shift period rather than
+       the crossing bound of one ``clk`` period.
    * - ``set_max_delay 2500 -ignore_clock_latency`` from ``rst_n`` to ``pclk``
      - ``shift``
      - The test-mode bypass takes ``rst_n`` around the ``clk`` reset synchronizer and through the
@@ -422,7 +434,10 @@ registers* (c713bae) and the top's from *Top, strip grid, scan links and the sli
 every chain of both final netlists of those runs.
 
 Shift runs with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. ``scan_en`` is also
-the test enable of every clock gate, the slice clock gates included. The chains are stitched by
+the test enable of every clock gate, the slice clock gates included. The ``shift`` constraints
+hold it at 1 on the scan flops' SE pins and time the port, because a static timer passes no clock
+through a clock gate whose test enable is a constant 1. If you hold ``scan_en`` at the port
+instead, every flop behind a clock gate, the four slices included, is left unclocked. The chains are stitched by
 location after placement and reordered after the clock tree, so you take the chain order from
 the final netlist of each build. The scan flops (``SDFHx*``) have only an inverted output, so the
 value inverts at every link.
@@ -455,13 +470,11 @@ run on the current outline, and no view of it exists yet.
 What was not checked
 --------------------
 
-* The design is not signed off. The top's whole sign-off run (*Top, whole sign-off run on the ECO
-  database*) ended SIGNOFF FAIL, and its misses in electrical, slack, clocks, IR, DRC, levels and
-  record stand in ``signoff/pending``, with fixes in the flow that have not yet been through a
-  routed top. The slice's last run failed DRC on two M4.AUX.3 markers, also pending.
-* Nothing has been measured on the current outline at either level: outline, pins, bumps, IR
-  drop, insertion delay, chain lengths and timing are all from the earlier outline or computed.
-* The bump map of the current outline has not been written (see Supplies and bumps).
+* The top is not signed off. Its last whole sign-off run (*Top, whole sign-off run on the ECO
+  database*, earlier outline) ended SIGNOFF FAIL, and what is open stands in
+  ``signoff/pending``. On the current outline the top has been routed but has had no sign-off
+  run, so its timing, power, IR drop, DRC and insertion delay there are not measured.
+* The slice is signed off on the current outline, with the figures of its run records.
 * The SRAM banks and register files have no layout in the PDK, so the GDS holds no shapes for them,
   and sign-off draws their pins from the LEF.
 * Estimates, because they rest on the typical-only SRAM and register file views or on an

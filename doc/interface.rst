@@ -314,7 +314,8 @@ length                  1 to 4 beats, adjacent blocks of one    1 beat
                         ray in ascending order
 strobes                 all ones
 4 KB                    never crossed                           never crossed
-outstanding             not limited                             up to 64
+outstanding             up to 32 bursts awaiting their          up to 64
+                        response
 response ready          ``bready`` 1 outside reset              ``rready`` 1 outside reset
 ======================= ======================================= ======================================
 
@@ -341,8 +342,10 @@ OKAY.
   RESTART and the slot is cleared. ``CNT_RD_ERRORS`` counts it.
 * A write error sets an error bit for the ray that spilled the burst, and ``CNT_WR_ERRORS``
   counts the burst. The next refill of that slot is still read from the L1 but returns with its
-  error bit set, so the pop is answered RESTART. The bit is cleared only when that refill has
-  been returned, by the flush of a commit and by ``rst_n``. A new ray in the slot does not clear
+  error bit set, so the pop is answered RESTART. If a refill read of the slot is in flight when
+  the error response arrives, the error goes with the first refill of the slot that is returned
+  to the slice after the response, even though its read was issued earlier. The bit is cleared
+  only when that refill has been returned, by the flush of a commit and by ``rst_n``. A new ray in the slot does not clear
   it, so its first refill can be answered RESTART too.
 
 ``rst_n`` is the AXI reset (ARESETn). The L1 must be reset with it, and it abandons outstanding
@@ -444,12 +447,13 @@ An access gets ``apb_pslverr`` in these cases, and a refused write changes nothi
 
 * an address that is not listed, unaligned ones included (read data 0),
 * a write to a read-only register,
-* a write of another value than 1, 2, 4, 8 or 16 to ``BLOCKS``,
+* a write to ``BLOCKS`` whose field [4:0] is not 1, 2, 4, 8 or 16,
 * a write of 1 to ``COMMIT`` while ``CTRL.ENABLE`` is 1, while a commit is busy or while the
   ``clk`` domain is in reset,
 * a counter read while the ``clk`` domain is in reset (read data 0).
 
-A write of 0 to ``COMMIT`` has no effect and no error.
+A write of 0 to ``COMMIT`` has no effect and no error. A register is written at the end of the
+access's setup phase, so ``req_ready`` can follow ``CTRL.ENABLE`` before the access completes.
 
 Counters
 --------
@@ -473,7 +477,9 @@ the bound given in Timing bounds.
 
 The commit is a level handshake. The request stays high until the acknowledge has been seen,
 and the acknowledge stays high until the request has fallen. ``presetn`` clears the request and
-the record's valid bit, so it never starts a commit, however many commits came before it. After
+the record's valid bit, so it never starts a commit, however many commits came before it. A
+commit that the ``clk`` side has not yet loaded is withdrawn, and the copy keeps its values and
+validity. After
 ``rst_n`` the ``clk`` side asks for a reload, and the record is transferred only while its valid
 bit is set.
 
@@ -511,7 +517,8 @@ Resets
      - Clears the stacks, the engine and the counters and invalidates the configuration copy.
        AXI outputs go idle and the L1 is reset with it. The sequencer enters ``RESET_RUN``,
        which resets the slices with their clocks running. The APB registers, the committed record
-       and ``pwr_off_ack`` keep their values.
+       and ``pwr_off_ack`` keep their values, except that the acknowledge can still complete a
+       sequence step that ended before ``rst_n`` was asserted.
      - ``req_ready`` stays 0 until the slices leave reset, the copy has been reloaded from the
        committed record and ``CTRL.ENABLE`` is 1. Without a committed record it stays 0 until a
        commit. The first accepted operation finds every slot empty. AXI valid outputs stay 0
@@ -527,7 +534,8 @@ Resets
    * - slice reset alone (power sequence)
      - Clears the slice and, in the top, its receive entries and credit counts. A refill that
        returns for a slice in reset is discarded. Other slices and the engine are not affected.
-     - ``req_ready`` of that slice rises when the sequencer is in ``ON`` and ``cfg_enable`` is 1.
+     - With ``cfg_enable`` at 1, ``req_ready`` of that slice rises on the second edge after the
+       slice reset is released, one cycle after the sequencer enters ``ON``.
        The first accepted operation finds every slot empty.
 
 No port accepts a transfer while the logic behind it is in reset. ``req_ready`` and ``rsp_valid``
@@ -584,14 +592,17 @@ Where requests meet
        that slot follow it. The order of different slots is free.
    * - Operation for a slot with a parked pop
      - Held unapplied in the replay queue and applied in acceptance order after the refill has
-       been written. Its response, if a pop, follows the parked pop's response. Other slots are
-       not affected, but the held entries count against ``req_ready``.
+       been written. An operation for a slot whose older held operations are still queued is
+       held too. A held pop's entry follows the parked pop's in acceptance order, and across the
+       two ports the presentation order is free. Other slots are not affected, but the held
+       entries count against ``req_ready``.
    * - Spill and refill of one block
      - The slice holds the refill request while its spill buffer holds a block of that slot, and
        the engine issues the read after the write response of the youngest write of that block.
        The refill returns the data last written, even with ``wready`` held low for a long time.
    * - Two slots overflow in one cycle or in adjacent cycles
-     - Spill buffer entries are reserved in acceptance order. When 2 blocks are stored or
+     - Spill buffer entries are reserved in the order in which the pushes are applied, which for
+       a held push is when it is handed back. When 2 blocks are stored or
        reserved, the later overflow drops its row and sets its restart flag, even if an entry
        frees in the next cycle.
    * - Refill write and spill read in one cycle
@@ -627,8 +638,9 @@ Where requests meet
    * - ``pwr_off_req`` changes during either reset
      - During ``presetn`` the ``clk`` part keeps following the request, and ``pwr_off_ack``
        equals the synchronized OFF status. During ``rst_n`` the ``clk`` part stays in
-       ``RESET_RUN`` and follows the request after the release, while ``pwr_off_ack`` holds.
-       The acknowledge changes only when a sequence step completes.
+       ``RESET_RUN`` and follows the request after the release. The acknowledge can still
+       complete a step that ended before ``rst_n`` was asserted, and otherwise holds. It changes
+       only when a sequence step completes.
    * - Power off and on
      - Traffic must have stopped. After power-up the slices hold no state, the configuration copy
        and the engine are unchanged, and traffic resumes when ``req_ready`` rises.

@@ -222,7 +222,8 @@ Credits for ready
 Each port has its own ``req_ready``, and each is a flop output. It is 1 in a cycle only if
 all of these held in the cycle before:
 
-* the slice is out of reset and ``cfg_enable`` is 1,
+* the slice is out of reset, and ``cfg_enable`` was 1 in the cycle before that, because it is
+  registered on entry and the readies follow it two cycles later,
 * ``Q + L + S + H + 2 <= RQ_DEPTH``, where ``Q`` is the number of replay queue entries, ``L``
   the operations in the accept registers, ``S`` the operations in the schedule registers and
   ``H`` the handshakes of that cycle on both ports,
@@ -481,12 +482,16 @@ Mode         Level       Clocks                         Case analysis
                          ns
 ``iso``      ``rsm_top`` as ``func``                    as ``func``, and ``iso_en`` 1 at the sequencer's
                                                         output flop
-``shift``    both        ``clk`` and ``pclk`` 10 ns     ``scan_mode`` 1, ``scan_en`` 1
+``shift``    both        ``clk`` and ``pclk`` 10 ns     ``scan_mode`` 1, ``scan_en`` 1 at the scan flops'
+                                                        SE pins
 ============ =========== ============================== ==================================================
 
 In ``iso`` the clamp outputs are constant, so paths from the slices into the top are not timed,
 while the engine, AXI, APB and the sequencer are. In ``shift`` the scan paths are timed at 10 ns
-and ``scan_mode`` holds ``iso_en`` and the slice resets inactive.
+and ``scan_mode`` holds ``iso_en`` and the slice resets inactive. ``scan_en`` is held at the scan
+flops rather than at the port, because a static timer passes no clock through a clock gate whose
+test enable is a constant 1. The clock gates therefore pass the clock, and ``scan_en`` itself is
+timed as an input with the budget of the scan ports.
 
 
 Power sequence
@@ -1276,8 +1281,11 @@ after reset and configuration.
    (port 0 only in bank 1, port 1 only in bank 3) and prints ``FIGURE peak_ops_per_cycle``
    against the peak of 8.
 3. A full-rate push phase has every port push one entry each cycle onto stacks of 17 to 20
-   entries, so that each slice moves a row out every other cycle and spills or drops it. The
-   counts are staggered so that the two lanes of a slice never write one bank. The phase prints
+   entries, so that each slice moves a row out every other cycle and spills or drops it. Each
+   port turns over twelve stacks (port 0 slots 0 to 11, port 1 slots 12 to 23), filled to 16
+   entries and then to 17 to 20. The counts step by one from slot to slot and port 1's are two
+   further on, so that the two lanes of a slice never write one bank. The testbench's L1 keeps
+   ``awready`` and ``wready`` high and answers each write burst 4 cycles after its last W beat. The phase prints
    ``FIGURE power_ops_per_cycle`` and ``FIGURE power_w_beats_per_cycle`` (W beats over cycles
    with ``wready`` high) between ``FIGURE power_peak_start_ns`` and
    ``FIGURE power_peak_end_ns``, which set the power window of both levels (design review,
