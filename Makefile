@@ -73,7 +73,7 @@ SLICE_VIEWS_COMMITTED = flow/rsm_slice/views
 SLICE_VIEW_FILES = rsm_slice.lef rsm_slice_slow.lib rsm_slice_fast.lib
 SIGNOFF_TOP = TOP_SLICE_VIEWS=$(SLICE_VIEWS_COMMITTED) TOP_SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
 FINAL_CHECK_NAMES = slice_views rsm_slice.signoff rsm_top.signoff slice_floorplan slice_slvt top_slvt top_channels \
-  slice_scan top_scan slice_cells top_cells clamps power_cycle power_cycle_netlist slice_scan_shift top_scan_shift flat_timing \
+  slice_modes top_modes slice_scan top_scan slice_cells top_cells clamps power_cycle power_cycle_netlist slice_scan_shift top_scan_shift flat_timing \
   check_cases
 
 # Run one check and keep its output and exit status
@@ -133,6 +133,8 @@ final-checks:
 	$(call final_check,slice_slvt,openroad -exit -no_init -db $(SLICE_FINAL_ODB) scripts/check_slvt.tcl)
 	$(call final_check,top_slvt,openroad -exit -no_init -db $(TOP_FINAL_ODB) scripts/check_slvt.tcl)
 	$(call final_check,top_channels,openroad -exit -no_init -db $(TOP_FINAL_ODB) scripts/check_channels.tcl)
+	$(call final_check,slice_modes,$(MAKE) --no-print-directory slice-check-modes SLICE_CHECK_ODB=$(SLICE_FINAL_ODB))
+	$(call final_check,top_modes,$(MAKE) --no-print-directory top-check-modes TOP_CHECK_ODB=$(TOP_FINAL_ODB))
 	$(call final_check,slice_scan,env SCAN_CHAINS="$(SLICE_SCAN_CHAINS)" \
 	  openroad -exit -no_init -db $(SLICE_FINAL_ODB) scripts/check_scan.tcl)
 	$(call final_check,top_scan,env SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
@@ -193,8 +195,10 @@ check-cases:
 	$(call bad_case,floorplan_bank_turned,FAIL .* is R0. not MY,$(CASE_OPENROAD) $(CASES)/bank_turned.odb scripts/check_floorplan.tcl)
 	$(call bad_case,floorplan_aspect,FAIL block aspect,$(CASE_OPENROAD) $(CASES)/outline_square.odb scripts/check_floorplan.tcl)
 	$(call bad_case,ir_estimate_no_source,no source point for VDD_AON,$(MAKE) --no-print-directory top-ir-estimate \
-	  IR_ESTIMATE_ODB=$(CASES_TOP_ODB) IR_ESTIMATE_SOURCES=tests/cases/ir_sources_no_aon.toml \
+	  TOP_SLICE_VIEWS=$(SLICE_RESULTS) IR_ESTIMATE_ODB=$(CASES_TOP_ODB) IR_ESTIMATE_SOURCES=tests/cases/ir_sources_no_aon.toml \
 	  IR_ESTIMATE_OUT=$(abspath $(CASES))/ir_estimate)
+	$(call bad_case,modes_scan_en_port,Placed design check failed,$(MAKE) --no-print-directory slice-check-modes \
+	  SLICE_CHECK_ODB=$(abspath $(CASES_SLICE_ODB)) SLICE_CHECK_SDCS=$(abspath tests/cases/shift_scan_en_port.sdc))
 	$(call bad_case,floorplan_utilization,FAIL utilization,$(CASE_OPENROAD) $(CASES)/utilization_high.odb scripts/check_floorplan.tcl)
 	$(call bad_case,slvt,FAIL SLVT share above the limit,$(CASE_OPENROAD) $(CASES)/slvt_high.odb scripts/check_slvt.tcl)
 	$(call bad_case,channels,FAIL channel between,$(CASE_OPENROAD) $(CASES)/channel_wide.odb scripts/check_channels.tcl)
@@ -309,6 +313,7 @@ images: slice-image top-image
 
 # Run the function checks beside the flow, four cores each for signoff and eight for the flow
 flow-checks: slice-place early floorplan-check
+	$(MAKE) --no-print-directory slice-check-modes
 
 test:
 	$(MAKE) --no-print-directory -j2 mutants flow-checks JOBS=4

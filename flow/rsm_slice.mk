@@ -111,6 +111,16 @@ slice-check:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) \
 	  RUN_LOG_NAME_STEM=3_check CHECK_ODB=$(SLICE_PLACED_ODB)
 
+# Check a slice database against each timed mode's constraints
+SLICE_CHECK_ODB ?= $(SLICE_PLACED_ODB)
+SLICE_CHECK_SDCS ?= $(abspath constraints/rsm_slice/func.sdc constraints/rsm_slice/shift.sdc)
+.PHONY: slice-check-modes
+slice-check-modes:
+	for sdc in $(SLICE_CHECK_SDCS); do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) RUN_LOG_NAME_STEM=3_check_$$(basename $$sdc .sdc) \
+	    CHECK_ODB=$(SLICE_CHECK_ODB) CHECK_SDC=$$sdc || exit 1; \
+	done
+
 # Write a picture of the placed slice
 slice-image:
 	@mkdir -p $(abspath $(BUILD_DIR))/images

@@ -120,6 +120,17 @@ top-check:
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) \
 	  RUN_LOG_NAME_STEM=3_check CHECK_ODB=$(TOP_PLACED_ODB)
 
+# Check a top database against each timed mode's constraints
+# iso is left out, because there the slices' outputs are clamped to constants by design and the
+# paths behind them are left unconstrained.
+TOP_CHECK_ODB ?= $(TOP_PLACED_ODB)
+.PHONY: top-check-modes
+top-check-modes:
+	for mode in func shift; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) RUN_LOG_NAME_STEM=3_check_$$mode \
+	    CHECK_ODB=$(TOP_CHECK_ODB) CHECK_SDC=$(abspath constraints/rsm_top)/$$mode.sdc || exit 1; \
+	done
+
 # Estimate the top's routing from the placed database
 top-route-estimate: top-repair
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/rsm_top/route_estimate.tcl) \

@@ -121,15 +121,6 @@ if { [catch { read_sdc $sdc } message] } {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Hold the scan enable at the scan flops in shift
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, which leaves every
-# flop behind a clock gate unclocked. The constant moves from the port to the flops' SE pins.
-if { $mode eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
-  progress "scan enable held at [llength $scan_flops] scan flops"
-}
 set_propagated_clock [all_clocks]
 progress "constraints read"
 read_parasitics

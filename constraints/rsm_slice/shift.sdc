@@ -8,8 +8,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Test inputs
 # Shift runs with the test mode asserted throughout, so it is held at 1.
 set_case_analysis 1 [get_ports scan_mode]
-# The scan enable is held at 1, which times every flop through its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is held at 1 on the scan flops, which times every flop through its scan input.
+# It is held at their SE pins, not at the port, because OpenSTA passes no clock through a clock
+# gate whose test enable is a constant 1, which would leave every gated flop unclocked.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 
 # Port loads and drivers
 # Every output sees a clamp or a port buffer input and a few microns of wire (about 3 fF).

@@ -9,12 +9,14 @@ set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 # Test inputs
 # Shift runs with the test mode input at 1, which releases the clamps and resets and opens every clock gate.
 set_case_analysis 1 [get_ports scan_mode]
-# The scan enable is held at 1 so that every flop is timed through its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is held at 1 on the scan flops, so that every flop is timed through its scan input.
+# It is held at their SE pins, not at the port, because OpenSTA passes no clock through a clock
+# gate whose test enable is a constant 1, which would leave the slices and every gated flop unclocked.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 
 # Port loads and drivers
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {trv* m_axi_* apb_* pwr_* rst_n presetn scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {trv* m_axi_* apb_* pwr_* rst_n presetn scan_in* scan_en}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 
 # On-chip variation
@@ -72,6 +74,12 @@ set_input_delay {*}$register_clock -min 0 $register_scan_input
 set_output_delay {*}$register_clock -max 2500 $register_scan_output
 set_output_delay {*}$register_clock -min 0 $register_scan_output
 
+# Scan enable
+# The tester holds it through the shift. It reaches the scan flops, the slices and the clock
+# gates' test enables, and takes a quarter of the shift period from clk, as the scan inputs do.
+set_input_delay {*}$core_clock -max 2500 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
 # Resets
 # In shift the resets pass their synchronizers and act as ordinary inputs driven by the tester.
 # They take 250 ps, so that presetn also meets the one clk period crossing bound where it enters a clk synchronizer.
@@ -93,3 +101,6 @@ set_max_delay 6111 -ignore_clock_latency -from [get_ports pwr_off_req]
 # synchronizer of the clk reset through the whole clk reset tree. It is one bit into a two-flop
 # synchronizer and is held through the shift, so it gets a quarter of the shift period, as the scan ports do.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
+# scan_en also reaches the pclk clock gates and chain 18. It is held through the shift, so its
+# bound there is half the shift period rather than the functional crossing bound above.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]

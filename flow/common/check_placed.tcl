@@ -13,15 +13,19 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 puts "Checking [$block getName] in $::env(CHECK_ODB)"
 
-# Read the constraints as written
+# Read the constraints as written, the flow's or a mode's
 # Any warning while they are read means a name that matches nothing or a command that failed.
-tee -variable sdc_log -quiet [list read_sdc $::env(SDC_FILE)]
+set sdc_file $::env(SDC_FILE)
+if { [info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" } {
+  set sdc_file $::env(CHECK_SDC)
+}
+tee -variable sdc_log -quiet [list read_sdc $sdc_file]
 foreach line [split $sdc_log "\n"] {
   if { [regexp {WARNING|ERROR} $line] } {
     lappend failures "constraints: $line"
   }
 }
-puts "Constraints read from $::env(SDC_FILE)"
+puts "Constraints read from $sdc_file"
 
 # Find unconstrained endpoints
 set clean [tee -variable setup_log -quiet [list check_setup -verbose -unconstrained_endpoints -no_clock]]
