@@ -62,6 +62,25 @@ module rsm_axi_checker (
   int aw_lengths [$];
   int w_lengths [$];
 
+  // Rows that the bench expects on W, by ray, with the block indices each may be written at.
+  // A row that may also have been dropped need not appear.
+  typedef struct packed {
+    logic [255:0] data;
+    logic [16:0] blocks;
+    logic certain;
+    longint noted;
+  } row_t;
+
+  localparam int ROWS_KEPT = 128;
+
+  row_t expected_rows [rsm_ref_pkg::RAY_IDS][$];
+  bit untracked [rsm_ref_pkg::RAY_IDS];
+  logic [39:0] beat_address [$];
+  logic [255:0] beat_data [$];
+  longint cycle_count = 0;
+  longint beats_matched = 0;
+  longint beats_untracked = 0;
+
   logic aw_waiting = 0;
   logic w_waiting = 0;
   logic ar_waiting = 0;
@@ -112,6 +131,80 @@ module rsm_axi_checker (
     end
   endfunction
 
+  // expect a row of a ray on W
+  function automatic void expect_row(int ray, logic [16:0] blocks, logic [255:0] data, bit certain);
+    row_t row;
+    row.data = data;
+    row.blocks = blocks;
+    row.certain = certain;
+    row.noted = cycle_count;
+    if (expected_rows[ray].size() >= ROWS_KEPT) begin
+      row_t oldest;
+      oldest = expected_rows[ray].pop_front();
+      if (oldest.certain) complain($sformatf("a row of ray %0d for block(s) %b was never written", ray, oldest.blocks));
+    end
+    expected_rows[ray].push_back(row);
+  endfunction
+
+  // Rows older than the window must have been written by now, and those that may have
+  // dropped are forgotten.
+  function automatic void settle(int window);
+    for (int ray = 0; ray < rsm_ref_pkg::RAY_IDS; ray++) begin
+      row_t kept [$];
+      foreach (expected_rows[ray][index]) begin
+        row_t row;
+        row = expected_rows[ray][index];
+        if (row.noted + window > cycle_count) kept.push_back(row);
+        else if (row.certain) complain($sformatf("a row of ray %0d for block(s) %b was never written", ray, row.blocks));
+      end
+      expected_rows[ray] = kept;
+    end
+  endfunction
+
+  // Slices powered off lose the rows in their spill buffers.
+  function automatic void release_rows();
+    for (int ray = 0; ray < rsm_ref_pkg::RAY_IDS; ray++) begin
+      foreach (expected_rows[ray][index]) expected_rows[ray][index].certain = 0;
+    end
+  endfunction
+
+  // A W beat must carry a row of the ray and block that its address names, and rows of one
+  // block are written in the order they moved out. The bench's entries carry their ray in
+  // bits 31:24, which is all that can be judged of a ray whose rows the bench lost track of.
+  function automatic void check_beat(logic [39:0] address, logic [255:0] data);
+    int slice;
+    int slot;
+    int block;
+    int ray;
+    if (region_of(address, slice, slot, block) != 0) begin
+      complain($sformatf("W beat at %h is outside every spill region", address));
+      return;
+    end
+    ray = rsm_ref_pkg::ray_of(slice, slot);
+    foreach (expected_rows[ray][index]) begin
+      if (expected_rows[ray][index].data == data && expected_rows[ray][index].blocks[block]) begin
+        for (int older = 0; older < index; older++) begin
+          if (expected_rows[ray][older].certain && expected_rows[ray][older].blocks == 17'(1 << block))
+            complain($sformatf("W beat at %h (ray %0d block %0d) overtook an older row of that block", address, ray, block));
+        end
+        expected_rows[ray].delete(index);
+        beats_matched++;
+        return;
+      end
+    end
+    if (untracked[ray]) begin
+      beats_untracked++;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (data[64 * lane + 24 +: 8] != 8'(ray))
+          complain($sformatf("W beat at %h (slice %0d slot %0d block %0d) carries entry %h of another ray than %0d", address, slice, slot,
+                             block, data[64 * lane +: 64], ray));
+      end
+      return;
+    end
+    complain($sformatf("W beat at %h (slice %0d slot %0d block %0d) carries %h, which is no row that ray %0d moved out for that block",
+                       address, slice, slot, block, data, ray));
+  endfunction
+
   // a read must wait for every write of its block that is still without a response
   function automatic void check_hazard(logic [39:0] address);
     foreach (write_first[index]) begin
@@ -123,6 +216,7 @@ module rsm_axi_checker (
   endfunction
 
   always @(posedge clk) begin
+    cycle_count++;
     if (!rst_n) begin
       reset_edges++;
       release_edges = 0;
@@ -135,6 +229,12 @@ module rsm_axi_checker (
       write_last.delete();
       aw_lengths.delete();
       w_lengths.delete();
+      beat_address.delete();
+      beat_data.delete();
+      for (int ray = 0; ray < rsm_ref_pkg::RAY_IDS; ray++) begin
+        expected_rows[ray].delete();
+        untracked[ray] = 0;
+      end
       foreach (tag_busy[tag]) tag_busy[tag] = 0;
       outstanding_writes = 0;
       outstanding_reads = 0;
@@ -212,6 +312,7 @@ module rsm_axi_checker (
         check_range("AW", awaddr, int'(awlen) + 1);
       end
       if (awvalid && awready) begin
+        for (int beat = 0; beat <= int'(awlen); beat++) beat_address.push_back(awaddr + 40'(32 * beat));
         write_first.push_back(awaddr);
         write_last.push_back(awaddr + 40'(32 * int'(awlen)));
         outstanding_writes++;
@@ -226,6 +327,7 @@ module rsm_axi_checker (
 
       // write data and wlast
       if (wvalid && wready) begin
+        beat_data.push_back(wdata);
         if (wstrb != '1) complain($sformatf("wstrb %h, expected all ones", wstrb));
         burst_beats++;
         if (aw_lengths.size() > 0) begin
@@ -243,6 +345,9 @@ module rsm_axi_checker (
           burst_beats = 0;
         end
       end
+
+      // W data against the rows of the ray that each beat's address names
+      while (beat_address.size() > 0 && beat_data.size() > 0) check_beat(beat_address.pop_front(), beat_data.pop_front());
     end
   end
 

@@ -386,6 +386,27 @@ module rsm_tb;
   longint pop_accepted_at [RAY_IDS][2][$];
   int entry_serial = 0;
 
+  // Rows moved out of each ray, followed in acceptance order for the AXI checker. The
+  // on-chip entries are known until a pop may either refill or restart, and the spilled
+  // count is a set of possible counts (bit n for n blocks) once a row may have dropped.
+  bit shadow_lost [RAY_IDS];
+  logic [63:0] shadow_onchip [RAY_IDS][$];
+  logic [16:0] shadow_spilled [RAY_IDS];
+  logic [255:0] shadow_block [RAY_IDS][16];
+  int shadow_blocks = 4;
+  bit refills_may_fail = 0;
+
+  // AXI writes and moved-out rows kept for a directed case
+  bit recording = 0;
+  logic [39:0] recorded_address [$];
+  int recorded_length [$];
+  logic [255:0] recorded_beats [$];
+  int recorded_ray [$];
+  logic [16:0] recorded_blocks [$];
+  logic [255:0] recorded_row [$];
+  bit recorded_certain [$];
+  longint accepted_at [PORTS];
+
   // Test loops run to variables rather than constants, so that Verilator keeps them
   // rolled instead of copying their bodies into the test process.
   int slice_count = SLICES;
@@ -463,6 +484,88 @@ module rsm_tb;
     return axi_base[ray % SLICES] + 40'(((ray / SLICES) * axi_blocks + block) * 32);
   endfunction
 
+  function automatic void shadow_clear(int ray);
+    shadow_lost[ray] = 0;
+    shadow_onchip[ray].delete();
+    shadow_spilled[ray] = 17'd1;
+  endfunction
+
+  // forget every stack, as rst_n or a power cycle does
+  function automatic void shadow_clear_all();
+    for (int ray = 0; ray < RAY_IDS; ray++) shadow_clear(ray);
+  endfunction
+
+  // a commit drops every spilled block and may change BLOCKS
+  function automatic void shadow_flush(int blocks);
+    for (int ray = 0; ray < RAY_IDS; ray++) shadow_spilled[ray] = 17'd1;
+    shadow_blocks = blocks;
+  endfunction
+
+  function automatic void shadow_lose(int ray);
+    shadow_lost[ray] = 1;
+    axi_check.untracked[ray] = 1;
+  endfunction
+
+  function automatic bit refills_trusted();
+    return !refills_may_fail && l1.read_error_percent == 0 && l1.write_error_percent == 0 && l1.read_error_at.num() == 0
+           && l1.write_error_at.num() == 0;
+  endfunction
+
+  // The bottom row spills at the index of the spilled count, or drops. A spaced push spills it
+  // whenever fewer than BLOCKS are spilled, and otherwise the choice is hidden from the bench.
+  function automatic void shadow_move_row(int ray, bit spaced);
+    logic [255:0] row;
+    logic [16:0] below;
+    logic [16:0] spills;
+    bit may_drop;
+    below = 17'((1 << shadow_blocks) - 1);
+    spills = shadow_spilled[ray] & below;
+    may_drop = !spaced || (shadow_spilled[ray] & ~below) != 0;
+    for (int lane = 0; lane < 4; lane++) row[64 * lane +: 64] = shadow_onchip[ray].pop_front();
+    if (spills != 0) axi_check.expect_row(ray, spills, row, !may_drop);
+    if ($onehot(shadow_spilled[ray]) && spills != 0) shadow_block[ray][$clog2(spills)] = row;
+    shadow_spilled[ray] = (spills << 1) | 17'(may_drop);
+    if (recording) begin
+      recorded_ray.push_back(ray);
+      recorded_blocks.push_back(spills);
+      recorded_row.push_back(row);
+      recorded_certain.push_back(!may_drop);
+    end
+  endfunction
+
+  // A pop that reaches spilled blocks is followed only while the spilled count is known
+  // and no AXI error can answer it with RESTART instead of the refill.
+  function automatic void shadow_pop(int ray);
+    int spilled;
+    if (shadow_onchip[ray].size() > 0) begin
+      void'(shadow_onchip[ray].pop_back());
+      return;
+    end
+    if (shadow_spilled[ray] == 17'd1) return;
+    if (!$onehot(shadow_spilled[ray]) || !refills_trusted()) begin
+      shadow_lose(ray);
+      return;
+    end
+    spilled = $clog2(shadow_spilled[ray]);
+    for (int lane = 0; lane < 3; lane++) shadow_onchip[ray].push_back(shadow_block[ray][spilled - 1][64 * lane +: 64]);
+    shadow_spilled[ray] = shadow_spilled[ray] >> 1;
+  endfunction
+
+  // apply an accepted operation
+  function automatic void shadow_accept(int ray, logic [1:0] op, logic first, logic [63:0] entry0, logic [63:0] entry1, bit spaced);
+    int count;
+    if (op != OP_POP && first) shadow_clear(ray);
+    if (shadow_lost[ray]) return;
+    if (op == OP_POP) begin
+      shadow_pop(ray);
+      return;
+    end
+    count = (op == OP_PUSH_ONE) ? 1 : 2;
+    if (shadow_onchip[ray].size() + count > DEPTH) shadow_move_row(ray, spaced);
+    shadow_onchip[ray].push_back(entry0);
+    if (count == 2) shadow_onchip[ray].push_back(entry1);
+  endfunction
+
   // A response is judged when it is first shown and counted off when it is taken.
   task automatic take_responses();
     int shown [$];
@@ -529,6 +632,8 @@ module rsm_tb;
         ray = ray_of(port / 2, int'(request_slot[port]));
         if (accept_forbidden) fail($sformatf("port %0d accepted a request %s", port, forbid_reason));
         model.accept(ray, port % 2, request_op[port], request_first[port], request_entry0[port], request_entry1[port], spaced_pushes);
+        shadow_accept(ray, request_op[port], request_first[port], request_entry0[port], request_entry1[port], spaced_pushes);
+        accepted_at[port] = cycle;
         ops_accepted++;
         if (window_on) window_ops++;
         if (request_op[port] == OP_POP) begin
@@ -679,6 +784,13 @@ module rsm_tb;
       take_responses();
       take_requests();
       take_axi_errors();
+      if (recording) begin
+        if (m_axi_awvalid && m_axi_awready) begin
+          recorded_address.push_back(m_axi_awaddr);
+          recorded_length.push_back(int'(m_axi_awlen) + 1);
+        end
+        if (m_axi_wvalid && m_axi_wready) recorded_beats.push_back(m_axi_wdata);
+      end
       if (window_on) begin
         window_cycles++;
         for (int port = 0; port < PORTS; port++) window_ready_low += !request_ready[port];
@@ -845,8 +957,15 @@ module rsm_tb;
       if (axi_check.outstanding_writes == 0 && axi_check.outstanding_reads == 0 && !m_axi_awvalid && !m_axi_wvalid && !m_axi_arvalid) idle++;
       else idle = 0;
     end
-    if (idle < 64) fail($sformatf("%s: AXI still busy after %0d cycles (%0d writes, %0d reads outstanding)", what, limit,
-                                  axi_check.outstanding_writes, axi_check.outstanding_reads));
+    if (idle < 64) begin
+      fail($sformatf("%s: AXI still busy after %0d cycles (%0d writes, %0d reads outstanding)", what, limit,
+                     axi_check.outstanding_writes, axi_check.outstanding_reads));
+      return;
+    end
+
+    // every row that moved out before AXI fell idle has been written
+    axi_check.settle(64);
+    for (int ray = 0; ray < RAY_IDS; ray++) axi_check.untracked[ray] = shadow_lost[ray];
   endtask
 
   // The traversal pipeline is powered with the slices, so it drops what it was offering.
@@ -948,6 +1067,7 @@ module rsm_tb;
     write_config(blocks, bases);
     apb_write(REG_COMMIT, 1);
     model.commit(blocks);
+    shadow_flush(blocks);
     forbid_reason = "between COMMIT and ENABLE";
     do begin
       apb_read(REG_STATUS, status);
@@ -969,6 +1089,8 @@ module rsm_tb;
     rst_n = 0;
     presetn = 0;
     model.reset(blocks);
+    shadow_clear_all();
+    shadow_blocks = blocks;
     repeat (4) @(posedge pclk);
     #1.7 presetn = 1;
     repeat (7) @(posedge clk);
@@ -1005,6 +1127,7 @@ module rsm_tb;
     #(clk_period * 0.3);
     rst_n = 0;
     model.reset(axi_blocks);
+    shadow_clear_all();
     for (int ray = 0; ray < RAY_IDS; ray++) begin
       pending_pops[ray] = '{0, 0};
       issued_depth[ray] = 0;
@@ -1034,6 +1157,8 @@ module rsm_tb;
     if (pwr_off_ack !== 1) fail("pwr_off_ack did not rise within 200 pclk cycles");
     slices_off = 1;
     model.clear_stacks();
+    shadow_clear_all();
+    axi_check.release_rows();
     for (int ray = 0; ray < RAY_IDS; ray++) begin
       pending_pops[ray] = '{0, 0};
       issued_depth[ray] = 0;
@@ -1081,6 +1206,8 @@ module rsm_tb;
                      model.flushed_rays, l1.read_errors + l1.write_errors));
     $display("%0.1f ns: %s: AW bursts of 1 to 4 beats: %0d %0d %0d %0d", $realtime, what, axi_check.burst_histogram[0],
              axi_check.burst_histogram[1], axi_check.burst_histogram[2], axi_check.burst_histogram[3]);
+    $display("%0.1f ns: %s: W beats matched to their rows %0d, judged by ray alone %0d", $realtime, what, axi_check.beats_matched,
+             axi_check.beats_untracked);
   endtask
 
   // drops of spaced pushes are certain, so CNT_DROPS moves by exactly the model's count
@@ -1430,6 +1557,54 @@ module rsm_tb;
     l1.read_latency_min = 6;
     l1.read_latency_max = 6;
     wait_axi_quiet("conflict held", 2000);
+
+    // CNT_CONFLICTS adds the conflicts of all slices in a cycle
+    conflict_in_slices(4'b1111);
+    conflict_in_slices(4'b0001);
+    conflict_in_slices(4'b1110);
+  endtask
+
+  // Slots 14 and 15 of each slice in the mask hold one entry each, and in one cycle port 0
+  // pushes onto slot 14 and port 1 onto slot 15 in all of them. Both pushes write position 1
+  // in bank 1, so port 1's goes to the replay queue of each such slice, and CNT_CONFLICTS
+  // rises by the number of slices.
+  task automatic conflict_in_slices(logic [3:0] slices);
+    logic [31:0] conflicts_before;
+    logic [31:0] conflicts_after;
+    int first_port = -1;
+    $display("%0.1f ns: conflict: one cycle of replay in slices %b", $realtime, slices);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      if (slices[slice]) begin
+        script_one(slice, 0, push_of(14, 1, 1));
+        script_one(slice, 0, push_of(15, 1, 1));
+      end
+    end
+    wait_quiet("conflict slices fill", 1000);
+    wait_cycles(20);
+    apb_read(REG_CNT_CONFLICTS, conflicts_before);
+    for (int slice = 0; slice < slice_count; slice++) if (slices[slice]) script(slice, push_of(14, 1, 0), 1, push_of(15, 1, 0), 1);
+    wait_quiet("conflict slices", 1000);
+    wait_cycles(20);
+    apb_read(REG_CNT_CONFLICTS, conflicts_after);
+    $display("%0.1f ns: conflict: CNT_CONFLICTS rose by %0d after one cycle of replay in slices %b", $realtime,
+             conflicts_after - conflicts_before, slices);
+
+    // the pushes must have met in one cycle
+    for (int port = 0; port < port_count; port++) begin
+      if (slices[port / 2]) begin
+        if (first_port < 0) first_port = port;
+        else if (accepted_at[port] != accepted_at[first_port])
+          fail($sformatf("conflict: port %0d took its push in cycle %0d, port %0d in cycle %0d", port, accepted_at[port], first_port,
+                         accepted_at[first_port]));
+      end
+    end
+    if (conflicts_after - conflicts_before != 32'($countones(slices)))
+      fail($sformatf("conflict: CNT_CONFLICTS rose by %0d after one cycle of replay in slices %b, expected %0d", conflicts_after - conflicts_before,
+                     slices, $countones(slices)));
+
+    // the replayed pushes landed on their slots
+    for (int slice = 0; slice < slice_count; slice++) if (slices[slice]) script_pop_pair(slice, 14, 15, 3);
+    wait_quiet("conflict slices pops", 1000);
   endtask
 
   // WREADY held low while blocks spill and come back
@@ -1606,6 +1781,7 @@ module rsm_tb;
 
   // drops and restarts at the smallest and largest BLOCKS
   task automatic test_blocks();
+    logic [39:0] bases_wrap [4] = '{40'hA5_0000_8000, 40'hFF_FFFE_0000, 40'hFF_FFF8_0000, 40'h3C_0120_3000};
     logic [31:0] drops_before;
     int certain_before;
     int long_bursts;
@@ -1717,6 +1893,167 @@ module rsm_tb;
     run_traffic("blocks 16 pops", 2000);
     stop_traffic("blocks 16");
     wait_axi_quiet("blocks 16", 3000);
+
+    // the base of slice 1 as in the case below, and a slot of slice 3 just under a 4 KB boundary
+    commit(16, bases_wrap);
+    wrapped_block_zero(1, 30, 31);
+    wrapped_block_zero(3, 31, 32);
+  endtask
+
+  // block index of an address in its ray's region
+  function automatic int block_of_address(logic [39:0] address);
+    int ray;
+    ray = ray_of_block(longint'(address >> 5));
+    if (ray < 0) return -1;
+    return int'((address - axi_base[ray % SLICES]) >> 5) % axi_blocks;
+  endfunction
+
+  // A ray spills blocks 0 to 15, drops its next row and spills block 0 again, with another
+  // ray's block 0 between its blocks 12 and 13 in the write-combining queue, all behind held
+  // AW and W. Every burst must stay in one ray's region and inside 4 KB, and every beat must
+  // carry the row of the block it is written to. Blocks 13 to 15 wait together and leave as
+  // one burst, and the new block 0 leaves in a burst of its own after the old one.
+  task automatic wrapped_block_zero(int slice, int slot, int other_slot);
+    int ray;
+    int other;
+    int beats_before;
+    int beat;
+    logic [39:0] zero_address;
+    logic [255:0] new_zero;
+    logic [39:0] expected_address [$];
+    logic [255:0] expected_data [$];
+    int expected_ray [$];
+    int expected_block [$];
+    int planned_block [$];
+    ray = ray_of(slice, slot);
+    other = ray_of(slice, other_slot);
+    zero_address = block_address(ray, 0);
+    $display("%0.1f ns: wrapped_block_zero: ray %0d (slice %0d slot %0d) spills blocks 0 to 15 and block 0 again, ray %0d's block 0 between, AW and W held",
+             $realtime, ray, slice, slot, other);
+    recorded_address.delete();
+    recorded_length.delete();
+    recorded_beats.delete();
+    recorded_ray.delete();
+    recorded_blocks.delete();
+    recorded_row.delete();
+    recorded_certain.delete();
+    recording = 1;
+    beats_before = l1.w_beats;
+    l1.hold_wready = 1;
+    l1.aw_ready_percent = 0;
+
+    // Spill blocks 0 to 12, then the other ray's block 0, then blocks 13 to 15, a drop and
+    // block 0. Rows of the ray move out 63 cycles apart.
+    spaced_pushes = 1;
+    script_fill(slice, 0, slot, DEPTH, 1);
+    for (int row = 0; row < 13; row++) begin
+      script(slice, push_of(slot, 2, 0), 1, '0, 0, 1, 30);
+      script(slice, push_of(slot, 2, 0), 1, '0, 0, 1, 31);
+    end
+    script_fill(slice, 0, other_slot, DEPTH + 4, 1);
+    script(slice, '0, 0, '0, 0, 1, 30);
+    for (int row = 0; row < 5; row++) begin
+      script(slice, push_of(slot, 2, 0), 1, '0, 0, 1, 30);
+      script(slice, push_of(slot, 2, 0), 1, '0, 0, 1, 31);
+    end
+    wait_quiet("wrapped_block_zero spills", 3000);
+    spaced_pushes = 0;
+    wait_cycles(200);
+    if (l1.w_beats != beats_before) fail("wrapped_block_zero: W beats were taken while WREADY was held low");
+    $display("%0.1f ns: wrapped_block_zero: AWREADY and WREADY raised", $realtime);
+    l1.hold_wready = 0;
+    l1.aw_ready_percent = 100;
+    wait_axi_quiet("wrapped_block_zero writes", 2000);
+    recording = 0;
+
+    // rows as they moved out: blocks 0 to 12, the other ray's block 0, 13 to 15, a drop, 0
+    for (int block = 0; block < 13; block++) planned_block.push_back(block);
+    planned_block.push_back(-2);
+    for (int block = 13; block < 16; block++) planned_block.push_back(block);
+    planned_block.push_back(-1);
+    planned_block.push_back(0);
+    if (recorded_ray.size() != planned_block.size()) fail($sformatf("wrapped_block_zero: %0d rows moved out, planned %0d", recorded_ray.size(), planned_block.size()));
+    for (int index = 0; index < recorded_ray.size() && index < planned_block.size(); index++) begin
+      int block;
+      int row_ray;
+      logic [16:0] blocks;
+      block = (planned_block[index] < 0) ? 0 : planned_block[index];
+      row_ray = (planned_block[index] == -2) ? other : ray;
+      blocks = (planned_block[index] == -1) ? 17'd0 : 17'(1 << block);
+      if (recorded_ray[index] != row_ray || recorded_blocks[index] != blocks || recorded_certain[index] != (blocks != 0)) begin
+        fail($sformatf("wrapped_block_zero: row %0d moved out of ray %0d for blocks %b, planned ray %0d block %0d", index, recorded_ray[index],
+                       recorded_blocks[index], row_ray, planned_block[index]));
+      end else if (blocks != 0) begin
+        expected_address.push_back(block_address(row_ray, block));
+        expected_data.push_back(recorded_row[index]);
+        expected_ray.push_back(row_ray);
+        expected_block.push_back(block);
+      end
+    end
+    new_zero = (recorded_row.size() > 0) ? recorded_row[recorded_row.size() - 1] : '0;
+
+    // every burst and beat against the rows
+    beat = 0;
+    foreach (recorded_address[burst]) begin
+      logic [39:0] address;
+      int length;
+      int burst_ray;
+      int first_block;
+      address = recorded_address[burst];
+      length = recorded_length[burst];
+      burst_ray = ray_of_block(longint'(address >> 5));
+      first_block = block_of_address(address);
+      $display("wrapped_block_zero: burst at %h, %0d beat(s), ray %0d blocks %0d to %0d", address, length, burst_ray, first_block,
+               first_block + length - 1);
+      if (burst_ray < 0) fail($sformatf("wrapped_block_zero: burst at %h is outside every spill region", address));
+      else if (first_block + length > axi_blocks)
+        fail($sformatf("wrapped_block_zero: burst at %h runs past block %0d of ray %0d into block 0 of ray %0d", address, axi_blocks - 1,
+                       burst_ray, ray_of_block(longint'((address + 40'(32 * length) - 40'd32) >> 5))));
+      if (int'(address[11:0]) + 32 * length > 4096) fail($sformatf("wrapped_block_zero: burst at %h of %0d beats crosses 4 KB", address, length));
+      if (burst_ray == ray && first_block <= 15 && first_block + length > 13 && !(first_block == 13 && length == 3))
+        fail($sformatf("wrapped_block_zero: burst at %h carries blocks %0d to %0d of ray %0d, expected blocks 13 to 15 together", address, first_block,
+                       first_block + length - 1, ray));
+      for (int index = 0; index < length; index++) begin
+        logic [39:0] beat_address;
+        logic [255:0] data;
+        int found = -1;
+        beat_address = address + 40'(32 * index);
+        if (beat >= recorded_beats.size()) begin
+          fail($sformatf("wrapped_block_zero: the burst at %h has no W beat %0d", address, index));
+          break;
+        end
+        data = recorded_beats[beat];
+        beat++;
+        foreach (expected_address[candidate]) begin
+          if (found < 0 && expected_address[candidate] == beat_address) found = candidate;
+        end
+        if (found < 0) begin
+          fail($sformatf("wrapped_block_zero: beat %0d of the burst at %h writes %h, where no row was due", index, address, beat_address));
+        end else begin
+          if (expected_data[found] != data)
+            fail($sformatf("wrapped_block_zero: beat %0d of the burst at %h (ray %0d block %0d) carries %h, expected %h", index, address,
+                           expected_ray[found], expected_block[found], data, expected_data[found]));
+          expected_address.delete(found);
+          expected_data.delete(found);
+          expected_ray.delete(found);
+          expected_block.delete(found);
+        end
+        if (data == new_zero && !(beat_address == zero_address && index == 0 && length == 1))
+          fail($sformatf("wrapped_block_zero: ray %0d's new block 0 left as beat %0d of a %0d-beat burst at %h, expected a burst of its own at %h", ray,
+                         index, length, address, zero_address));
+      end
+    end
+    if (beat != recorded_beats.size()) fail($sformatf("wrapped_block_zero: %0d W beats for bursts of %0d beats", recorded_beats.size(), beat));
+    foreach (expected_address[index])
+      fail($sformatf("wrapped_block_zero: ray %0d block %0d was never written at %h", expected_ray[index], expected_block[index], expected_address[index]));
+    if (!l1.memory.exists(longint'(zero_address >> 5)) || l1.memory[longint'(zero_address >> 5)] != new_zero)
+      fail($sformatf("wrapped_block_zero: the L1 holds another row than ray %0d's new block 0 at %h", ray, zero_address));
+    $display("%0.1f ns: wrapped_block_zero: %0d bursts, %0d beats checked", $realtime, recorded_address.size(), beat);
+
+    // both rays pop back through their block 0
+    script_pop_pair(slice, slot, other_slot, DEPTH + 5);
+    wait_quiet("wrapped_block_zero pops", 3000);
+    wait_axi_quiet("wrapped_block_zero pops", 2000);
   endtask
 
   // pops of one ray until it answers something other than NODE
@@ -1733,6 +2070,7 @@ module rsm_tb;
     logic [31:0] drops_after;
 
     // write error on block 0 of one ray
+    refills_may_fail = 1;
     ray = ray_of(1, 5);
     l1.write_error_at[longint'(block_address(ray, 0) >> 5)] = 1;
     script_fill(1, 0, 5, DEPTH + 4, 1);
@@ -2409,6 +2747,7 @@ module rsm_tb;
     logic [31:0] status;
     int polls = 0;
     model.commit(blocks);
+    shadow_flush(blocks);
     do begin
       apb_read(REG_STATUS, status);
       polls++;
@@ -2464,6 +2803,7 @@ module rsm_tb;
 
   // long random mix
   task automatic test_random();
+    refills_may_fail = 1;
     for (int round = 0; round < 6; round++) begin
       l1.reorder = $urandom_range(1);
       l1.read_latency_min = $urandom_range(12, 2);
