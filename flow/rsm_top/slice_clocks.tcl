@@ -73,26 +73,71 @@ foreach entry $gates {
   dict set gate_x $slice_name $pin_x
 }
 
+# Snap a y to the row nearest to it
+proc row_y { block y } {
+  set best ""
+  foreach row [$block getRows] {
+    set row_bottom [[$row getBBox] yMin]
+    if { $best eq "" || abs($row_bottom - $y) < abs($best - $y) } {
+      set best $row_bottom
+    }
+  }
+  return $best
+}
+
+# Run a span of the trunk from a net to a point, with a repeater at every 50 um or less
+# The repeaters lie evenly along the span's L (first along x, then along y) and are of the
+# trunk's kind. The result is the net that reaches the span's far end, and the span's nets are
+# added to the trunk's.
+set ::trunk_repeat_limit [expr { 50 * $dbu }]
+proc trunk_span { block master name input x0 y0 x1 y1 } {
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set count [expr { int(ceil(double($length) / $::trunk_repeat_limit)) - 1 }]
+  set net $input
+  for { set index 1 } { $index <= $count } { incr index } {
+    set along [expr { double($length) * $index / ($count + 1) }]
+    set run_x [expr { abs($x1 - $x0) }]
+    if { $along <= $run_x } {
+      set x [expr { $x0 + ($x1 >= $x0 ? 1 : -1) * $along }]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr { $y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run_x) }]
+    }
+    set net [trunk_buffer $block $master "${name}_repeater$index" [site_x [expr { round($x) }]] \
+      [row_y $block [expr { round($y) }]] $net]
+    lappend ::trunk_nets $net
+  }
+  return $net
+}
+
 # Build an H-tree from the port to the gates
 # The port drives a buffer at the middle of the strip's south edge, which drives one buffer
 # halfway between each pair of slices, and each of those drives the two gates beside it. Every
 # path has the same wire and the same buffers, so the four clk pins are reached together at any
-# corner, and the delay buffers below only match them to the link registers.
+# corner, and the delay buffers below only match them to the link registers. A span longer than
+# 50 um gets repeaters, so that the spans' delay follows their length rather than their
+# routing (record "Top, trials of a slice trunk of minimum width": unrepeated, the east span
+# across the register-file column routed 16 ps slower than the west one).
 set port [$block findBTerm clk]
 set root [$port getNet]
 set port_box [$port getBBox]
 set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
 set port_y [expr { [$port_box yMin] - [$trunk_master getHeight] }]
+set ::trunk_nets {}
 set trunk [trunk_buffer $block $trunk_master clkbuf_slice_trunk [site_x $port_x] $port_y $root]
-set centre [trunk_buffer $block $trunk_master clkbuf_slice_centre [site_x $port_x] $gate_y $trunk]
-set trunk_nets [list $trunk $centre]
+lappend ::trunk_nets $trunk
+set trunk_end [trunk_span $block $trunk_master clkbuf_slice_trunk $trunk [site_x $port_x] $port_y [site_x $port_x] $gate_y]
+set centre [trunk_buffer $block $trunk_master clkbuf_slice_centre [site_x $port_x] $gate_y $trunk_end]
+lappend ::trunk_nets $centre
 set ordered [lsort -real -index 1 [lmap entry $gates { list $entry [dict get $gate_x [lindex $entry 0]] }]]
 foreach pair {{0 1} {2 3}} side {west east} {
   set first [lindex $ordered [lindex $pair 0]]
   set second [lindex $ordered [lindex $pair 1]]
   set middle [expr { ([lindex $first 1] + [lindex $second 1]) / 2 }]
-  set branch [trunk_buffer $block $trunk_master clkbuf_slice_$side [site_x $middle] $gate_y $centre]
-  lappend trunk_nets $branch
+  set span_end [trunk_span $block $trunk_master clkbuf_slice_$side $centre [site_x $port_x] $gate_y [site_x $middle] $gate_y]
+  set branch [trunk_buffer $block $trunk_master clkbuf_slice_$side [site_x $middle] $gate_y $span_end]
+  lappend ::trunk_nets $branch
   foreach leaf [list $first $second] {
     lassign [lindex $leaf 0] slice_name gate
     set clock_pin [$gate findITerm CLK]
@@ -100,7 +145,9 @@ foreach pair {{0 1} {2 3}} side {west east} {
     if { $old_net ne "NULL" } {
       $clock_pin disconnect
     }
-    $clock_pin connect $branch
+    set leaf_net [trunk_span $block $trunk_master clkbuf_slice_[string map {u_ {}} $slice_name] $branch \
+      [site_x $middle] $gate_y [lindex $leaf 1] $gate_y]
+    $clock_pin connect $leaf_net
 
     # Remove the tree buffers that fed only this gate
     while { $old_net != "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 } {
@@ -117,14 +164,19 @@ foreach pair {{0 1} {2 3}} side {west east} {
       [expr { abs([lindex $leaf 1] - $middle) / double($dbu) }]]
   }
 }
+puts "Slice trunk: [llength $::trunk_nets] nets, repeaters at 50 um or less"
 
-# Route the trunk wide and spaced
-# Its nets are routed with twice the width and spacing, and the global route keeps the clock's
-# inner nets on M5 to M7.
-create_ndr -name slice_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
-foreach net $trunk_nets {
+# Route the trunk spaced, on the upper layers
+# The trunk keeps the minimum width, which the deck allows on every layer, and twice the
+# spacing. Twice the width broke the deck's width and via rules on M4 to M7 and held the router
+# in a long tail (record "Top, routed on the committed slice views, and the router's tail").
+# The clock's inner nets, the trunk's among them, are routed on M5 to M7, so that both spans
+# route alike above the register-file column; leaf nets keep the signal layers.
+create_ndr -name slice_trunk -spacing {M2:M7 *2}
+foreach net $::trunk_nets {
   assign_ndr -ndr slice_trunk -net [$net getName]
 }
+set_routing_layers -clock M5-M7
 
 # Time the trunk
 set ::clock_tree_built 1
