@@ -108,12 +108,16 @@ top-route: top-grt
 
 # Timing ECO, the final database and report, and the GDS with the slices' layout merged
 # The flavour swaps come first, then delay cells in front of the hold endpoints that the swaps
-# left, routed again net by net.
+# left, routed again net by net. The hold step works to 0 ps, because its router reworks the whole
+# die and the margin is spent before detailed route instead.
+TOP_ECO_HOLD_MARGIN := 0
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_HASHES)/route.sha256,$(TOP_RESULTS)/6_final.gds,\
 	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco && \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) RUN_LOG_NAME_STEM=6_1_eco_hold && \
-	  $(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) RUN_LOG_NAME_STEM=6_1_eco_hold \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) && \
+	  $(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
+	  hold margin $(TOP_ECO_HOLD_MARGIN))
 
 # Check the placed top against its constraints, macros and supplies
 top-check:

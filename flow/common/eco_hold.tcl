@@ -15,6 +15,9 @@ if {[info exists ::env(PRE_FINAL_REPORT_TCL)]} {
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+  set margin $::env(ECO_HOLD_MARGIN)
+}
 # Setup that an endpoint keeps after its delay cell
 set setup_floor 2.0
 # Delay cells from the smallest delay up, all of the slowest flavour
@@ -157,6 +160,13 @@ foreach item $skipped {
 }
 foreach item $held_ends {
   puts "Hold ECO: no delay cell in front of $item"
+}
+
+# Leave the database as it is when no cell went in
+# The router below reworks the whole die on every pass, so it runs only for a change.
+if {$added == 0} {
+  puts "Hold ECO: no delay cell added, database unchanged"
+  exit
 }
 
 # Place the new cells and give the rows their fill again
