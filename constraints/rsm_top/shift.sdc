@@ -12,7 +12,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # The scan enable is held at 1 on the scan flops, so that every flop is timed through its scan input.
 # It is held at their SE pins, not at the port, because OpenSTA passes no clock through a clock
 # gate whose test enable is a constant 1, which would leave the slices and every gated flop unclocked.
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+# A netlist from before scan insertion has no scan flops, and scan_en is then left free.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if { [llength $scan_flops] } {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # Port loads and drivers
 set_load 4 [all_outputs]
