@@ -18,11 +18,30 @@ shaped so that four slices in a row with the always-on strip above make a block 
 
 ## Targets and results
 
-The design is **not signed off**: the slice passes its whole sign-off run, and the top has not
-yet been rebuilt on it. Each figure below names its run, with the commit of that run's settings
-(records in `runs/records`, table in `runs/runs.rst`, sign-off figures in `runs/signoff.csv`). The
-RTL is frozen at commit ca567fb; one change since makes the slice reset follow the synchronized
-rst_n at once, for the gate-level simulation from random starts.
+The design is **not signed off**: the slice passes its whole sign-off run, and the top has no
+sign-off run on the 3:1 outline. Each figure below names its run, with the commit of that run's
+settings (records in `runs/records`, table in `runs/runs.rst`, sign-off figures in
+`runs/signoff.csv`). The RTL was frozen at commit ca567fb. Two changes followed: the slice reset
+follows the synchronized rst_n at once, for the gate-level simulation from random starts, and
+803d69c mends the top's write queue, which linked a ray's block 15 and its next block 0 into one
+burst (BLOCKS 16), the read-after-write match behind it, and CNT_CONFLICTS, which counted a cycle
+of conflicts in several slices once. The testbench checks every W beat against the ray its
+address names and has a run of each case; both fail on the earlier RTL.
+
+In `shift` both levels now hold scan_en at 1 on the scan flops' SE pins rather than at the port,
+because a static timer passes no clock through a clock gate whose test enable is a constant 1:
+held at the port, 6,913 endpoints of the slice and 12,847 of the top were left unclocked. The
+placed-design check runs each mode's constraints and fails on any unconstrained endpoint (CI for
+the slice; final checks for both levels).
+
+The slice trunk of the top is now legal in the deck: minimum width with twice the spacing, a
+repeater in every span over 50 um, and the clock's inner nets on M5 to M7 (record *Top, a legal
+slice trunk*, 52cfb75). On the global route of a top built from synthesis on the mended RTL, both
+spans reach their branch buffers within 2.2 ps and the four slice clk pins lie within 6.4 ps at
+SS and 4.3 ps at FF. The repair before detailed route now aims hold at 10 ps and gives each
+traversal input below 15 ps the slowest delay cell that keeps 30 ps of setup as its port buffer:
+setup +10.4 ps and hold +4.9 ps on the global route, against -6.2 ps of hold before. That top has
+not yet been routed in detail.
 
 The slice was rebuilt from synthesis on its 3:1 outline (record *Slice, reshaped for the 3:1
 block*, settings of a912598): routed with no violation in six passes, and its whole sign-off run
@@ -93,7 +112,7 @@ router's first three passes took 66, 88 and about 75 minutes on six threads (18,
 | Pop to node | 9 cycles at most | 5 cycles | bench run `latency` |
 | Throughput | 8 operations a cycle peak, 6 sustained | 8.000 in the conflict-free phase; 6.337 sustained | bench run `workload` (7fd976e) |
 | Clamp on every VDD_RT net into VDD_AON | netlist check | passes on the routed top's final netlist (square outline) | `scripts/check_clamps.tcl` (2fa4128) |
-| Four-state power-cycle simulation | no unknown always-on output | RTL passes (POWER-CYCLE PASS, 5.4 µs, 1,240 pushes and 1,744 pops after the cycle); the top's synthesized netlist with the slice's final netlist passes too (7 minutes in Icarus); both final netlists not yet run | `make power-cycle` (7fd976e); `make power-cycle-netlist`, record *Slice, rebuilt from an empty build folder* (a221d37) |
+| Four-state power-cycle simulation | no unknown always-on output | RTL passes, also on the RTL of 803d69c (POWER-CYCLE PASS, 5.4 µs, 1,240 pushes and 1,744 pops after the cycle); the top's synthesized netlist with the slice's final netlist passes too (7 minutes in Icarus); both final netlists not yet run | `make power-cycle` (7fd976e); `make power-cycle-netlist`, record *Slice, rebuilt from an empty build folder* (a221d37) |
 | Scan shift through every chain | a pattern through each chain | passes on the slice's final netlist (4 chains of 1,819 to 1,820 flops, a912598); the top's 3 chains with the slices' on the square outline (2fa4128) | `scripts/scan_shift.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | signoff coverage |
 | Cells (standard cells, taps apart) | slice about 24,000, top about 15,000 | slice 45,943 routed; top 44,256 routed (square outline) | a912598; 2fa4128 |
@@ -110,9 +129,10 @@ the slot count. Each slice has 48 slots, so the block holds 192 rays.
 Closed: the specification (*Vinca-RSM Specification* and *Vinca-RSM Interface*, in `doc/`), the
 review table (*Vinca-RSM Design Review*, R1 to R19 and the second review's cases), the Murphi
 models of the spill protocol and the slice pipeline (`make model`), the RTL of both levels at full
-size (frozen), the top-level testbench with its reference model (all twelve runs pass, 100% line
+size, the top-level testbench with its reference model (all twelve runs pass, 100% line
 and branch coverage, a peak and a full-rate push phase, and the reset and commit cases of R15 and
-R16), mutants at both levels, constraints for every mode, clock-domain crossings, scan chains,
+R16, and the cases of the mended write queue and conflict counter), mutants at both levels (the
+top's run catches 29 of 30), constraints for every mode, clock-domain crossings, scan chains,
 the clamp netlist check, the four-state power-cycle simulation, and the slice: routed on its 3:1
 outline and signed off. Each of the project's own checks is seen to fail on a bad input
 (`make check-cases`, specification section *Own checks*). Integration notes are in
@@ -135,16 +155,15 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
   threads, 35 of the passes in a tail of 30 to 6 violations) still makes the whole run longer
   than a session. The tail lies wholly on the slice clock trunk's wide wires (record *Top, routed
   on the committed slice views, and the router's tail*).
-* The slice clock trunk's rule of twice the minimum width is illegal in the deck (M4.W.3 to
-  M7.W.3, and vias narrower than their wire). A trunk of minimum width lost 50 to 70 ps of
-  boundary setup in two trials at global route (record *Top, trials of a slice trunk of minimum
-  width*), and needs rebalancing before it replaces the rule. The slice's part has been run
-  from an empty build folder three times and passes. The stages rerun only when their inputs'
-  content changes, so such a run can go on from the stages it has finished.
-* The top's hold after routing: -16.5 ps after the flavour swaps. The hold step of the final stage
-  mends the endpoints it may touch, but 95 of the 99 below its margin are traversal pins of
-  u_slice2 and u_slice3 and response-ready pins, on dont_touch nets, 55 of them below 0. Its
-  router reworks the whole top, which did not end within the session.
+* The legal slice trunk (record *Top, a legal slice trunk*) has been taken to global route only.
+  Its detailed route, and whether the router's tail is gone with the wide rule, are not yet
+  seen. The slice's part of `make signoff` has been run from an empty build folder four times and
+  passes. The stages rerun only when their inputs' content changes, so such a run can go on from
+  the stages it has finished.
+* The top's hold after routing. The repair before detailed route now leaves +4.9 ps on the global
+  route, with the traversal inputs met by their port buffers' cells. The hold step of the final
+  stage works to 0 ps at the top and leaves the database untouched when it adds no cell, because
+  its router reworks the whole top on every pass. Neither has run on a routed top yet.
 * Three surviving slice mutants, argued equivalent in use (record *Slice, the three surviving
   mutants*), and a test gap found with them: no run holds an applied operation in the replay
   queue for a whole refill round trip.
