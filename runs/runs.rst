@@ -406,3 +406,21 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - not run
      - 110,298 die
+   * - Top, a legal slice trunk
+     - top, global route with the clock repair, and the repair before detailed route on copies
+     - not counted
+     - -53.5 after the clock repair, +10.4 after the repair before detailed route (global route)
+     - not recorded
+     - -39.4, then +4.9 (global route)
+     - 0
+     - not run
+     - 110,298 die
+   * - Slice, rebuilt a fourth time, with shift constraints that clock every register
+     - slice, signed off
+     - 45,943
+     - +4.1 (sign-off)
+     - 0.0
+     - +1.6 (sign-off, FF)
+     - 0
+     - pass
+     - 16,075 die

@@ -18,5 +18,5 @@ rsm_slice,period_ns,1.111
 rsm_slice,power_mw,32.6104
 rsm_slice,setup_slack_ns,0.004107
 rsm_slice,synth_cells,41900
-rsm_slice,timed_endpoints,30886
+rsm_slice,timed_endpoints,31036
 rsm_slice,wire_length_um,380099

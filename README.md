@@ -51,7 +51,10 @@ empty build folder with the committed flow (record *Slice, rebuilt from an empty
 sign-off at 0ded40d), it gave SIGNOFF PASS again with every recorded figure unchanged, and a
 third build from an empty folder (record *Slice, rebuilt a third time from an empty build folder,
 and its views committed*, sign-off at f7744b5) gave the same router counts, ECO figures and
-SIGNOFF PASS. Its LEF and SS and FF models are now committed in `flow/rsm_slice/views`, and
+SIGNOFF PASS. A fourth build from an empty folder, signed off with the shift constraints that clock
+every register (record *Slice, rebuilt a fourth time, with shift constraints that clock every
+register*, sign-off at 0f027b7 with the constraints of 36277d3), gave the same router counts and
+ECO figures and SIGNOFF PASS, with shift setup +4,246.7 ps and hold +1.6 ps. Its LEF and SS and FF models are now committed in `flow/rsm_slice/views`, and
 `make signoff` builds the top on them while it builds the slice, then checks that the slice build
 wrote the same files (plan, section *Build order*).
 
