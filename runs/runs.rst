@@ -424,3 +424,12 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - pass
      - 16,075 die
+   * - Top, the legal slice trunk routed in detail
+     - top, routed and final stage; sign-off timing and layout groups
+     - 44,712
+     - +0.7 (sign-off timing group, iso, SS)
+     - 0.0
+     - +5.5 (sign-off timing group, FF); removal in shift -30.7 (SS)
+     - 0
+     - 0 router violations after 8 passes; drc check not run
+     - 110,298 die
