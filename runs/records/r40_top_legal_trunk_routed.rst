@@ -74,8 +74,18 @@ and layout groups were run on the final database on their own, side by side
    FAIL  ir           3 of 4 items passed
          fail pending/*: nothing fails under the pending row rsm_top:ir: remove the row
 
-The clocks, sdc, constrained and exceptions checks of the timing group had not reported when
-this record was written.
+The timing group's other checks, which took 44 minutes:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed
+   OPEN  clocks       21 of 24 items passed
+         fail slew/func/TT: 61.402 ps (at most 60), gen_slice[3].u_link.slice_fill_rsp_slot[0]$_DFFE_PP_/CLK; 1 of 8663 pins over
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          30 of 30 items passed
+
+The clocks check fails the same pin in iso and shift; the port registers lie within their bound
+of the mean arrival.
 
 Worst slack from the timing group's tables (ps):
 

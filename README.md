@@ -46,7 +46,8 @@ for it. On that database sign-off's timing and layout groups were run on their o
 whole run: setup and hold are met in every mode at every corner, shift included with every
 register clocked (setup +0.7 ps at SS in `iso`, +1.6 ps in `func`; hold +5.5 ps at FF); removal
 in `shift` misses by 30.7 ps at SS at the clk reset synchronizer, from rst_n; 26 pins break the
-slew limit on the test ports' long wires; IR passes on every rail (VDD_AON 1.918%, VSS 1.743%,
+slew limit on the test ports' long wires and one link register's clock pin reads 61.4 ps of
+slew at TT against 60 ps; exceptions, constrained and sdc pass; IR passes on every rail (VDD_AON 1.918%, VSS 1.743%,
 VDD_RT 0.846%) at 197.1 mW; placement, grid, macros, power and routing pass. The top's drc, lvs
 and the function and logic checks have not run on it, and it has no whole sign-off run.
 
@@ -110,9 +111,9 @@ outline and signed off. Each of the project's own checks is seen to fail on a ba
 
 Open, each listed in `signoff/pending` where a sign-off check measures it:
 
-* The top's whole sign-off run with `--record`, its drc, lvs, function and logic checks, and the
-  clocks, sdc, constrained and exceptions checks of the routed 3:1 top, none of which has run on
-  it.
+* The top's whole sign-off run with `--record`, and its drc, lvs, function and logic checks,
+  none of which has run on the routed 3:1 top.
+* Clock slew: one link register clock pin of u_slice3's link at 61.4 ps at TT against 60 ps.
 * Removal in `shift` at the clk reset synchronizer, from rst_n: -30.7 ps at SS. The flow's
   constraints do not time that arc, so no repair step sees it.
 * Slew: 26 pins over 320 ps at SS, on the long wires between the test ports (scan_in[8] to
