@@ -58,7 +58,7 @@ TOP_CTS_INPUTS = flow/rsm_top/route.mk flow/common/cts_pre.tcl flow/common/cts_p
 TOP_GRT_INPUTS = flow/rsm_top/route.mk $(addprefix flow/rsm_top/,grt_pre.tcl clock_eco.tcl reconnect.tcl supplies.tcl)
 TOP_ROUTE_INPUTS = flow/rsm_top/route.mk $(addprefix flow/rsm_top/,drt_pre.tcl supplies.tcl)
 TOP_FINAL_INPUTS = flow/rsm_top/route.mk flow/common/layer_rc.tcl flow/common/eco.tcl flow/common/eco_hold.tcl \
-  flow/rsm_top/fill_supplies.tcl \
+  flow/rsm_top/fill_supplies.tcl flow/rsm_top/eco_removal.tcl constraints/rsm_top/shift.sdc \
   flow/common/power_vias.tcl $(TOP_SLICE_GDS)
 
 # Run a stage when the content of its inputs has changed
@@ -108,14 +108,21 @@ top-route: top-grt
 
 # Timing ECO, the final database and report, and the GDS with the slices' layout merged
 # The flavour swaps come first, then delay cells in front of the hold endpoints that the swaps
-# left, routed again net by net. The hold step works to 0 ps, because its router reworks the whole
-# die and the margin is spent before detailed route instead.
-TOP_ECO_HOLD_MARGIN := 0
+# left, routed again net by net, and last the flavour swaps that mend removal in shift.
+# The hold step works to -2 ps, because its router reworks the whole die (about 80 minutes a pass
+# on six threads) and the margin is spent before detailed route instead. The flow's constraints
+# hold the clk scan inputs 50 ps longer than sign-off's (flow.sdc, Scan inputs into the slices):
+# the two endpoints that the swaps left on the top routed with the legal slice trunk,
+# u_slice1/scan_in[2] and scan_in[3] at -1.5 and -1.2 ps on the flow's extraction, read +50.7 ps
+# of hold at FF in sign-off.
+TOP_ECO_HOLD_MARGIN := -2
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_HASHES)/route.sha256,$(TOP_RESULTS)/6_final.gds,\
 	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) RUN_LOG_NAME_STEM=6_1_eco_hold \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/rsm_top/eco_removal.tcl) RUN_LOG_NAME_STEM=6_1_eco_removal \
+	    ECO_REMOVAL_SDC=$(abspath constraints/rsm_top/shift.sdc) && \
 	  $(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
 	  hold margin $(TOP_ECO_HOLD_MARGIN))
 
