@@ -8,7 +8,12 @@
 set dbu [$routed_block getDbUnitsPerMicron]
 set pin_height [expr {round(0.096 * $dbu)}]
 set growth [expr {round(0.012 * $dbu)}]
-set grown 0
+# A special via keeps the outline it was made with, and its place is read back from that outline
+# and the via's own extent. A pad that grows would therefore move the via up by the growth: the
+# first whole runs of the top found every grown pad, cut and all, 12 nm above the pin and its
+# cover, a bend of 12 nm at each end of the pad (M4.AUX.3). Each special via of a grown via is
+# therefore made again at its own place once the via has grown.
+set grown_vias {}
 foreach via [$routed_block getVias] {
   set pad ""
   foreach box [$via getBoxes] {
@@ -22,12 +27,29 @@ foreach via [$routed_block getVias] {
   if {![$via hasParams]} {
     utl::error FLW 970 "via [$via getName] has an M4 pad as tall as a macro pin and no parameters to grow it by"
   }
-  set params [$via getViaParams]
-  if {[[$params getBottomLayer] getName] ne "M4"} {
+  if {[[[$via getViaParams] getBottomLayer] getName] ne "M4"} {
     utl::error FLW 971 "via [$via getName] has its M4 pad on top"
   }
+  lappend grown_vias $via
+}
+set placed {}
+foreach net [$routed_block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [lsearch -exact $grown_vias [$box getBlockVia]] >= 0} {
+        lappend placed [list $box $swire [$box getBlockVia] {*}[$box getViaXY] [$box getWireShapeType]]
+      }
+    }
+  }
+}
+foreach via $grown_vias {
+  set params [$via getViaParams]
   $params setYBottomEnclosure [expr {[$params getYBottomEnclosure] + $growth}]
   $via setViaParams $params
-  incr grown
 }
-puts "Macro power vias with their M4 pads grown: $grown"
+foreach item $placed {
+  lassign $item box swire via x y type
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $via $x $y $type
+}
+puts "Macro power vias with their M4 pads grown: [llength $grown_vias], placed again: [llength $placed]"
