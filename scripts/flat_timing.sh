@@ -90,10 +90,19 @@ fi
 
 # Run one session for each mode and corner
 start=$(date +%s)
+# Sign-off names its parasitics by its corners, SS for slow and FF for fast.
+spef_corner() {
+  if [ "$source_kind" = signoff ]; then
+    case "$1" in slow) echo SS ;; fast) echo FF ;; *) echo "$1" ;; esac
+  else
+    echo "$1"
+  fi
+}
 run_session() {
-  local mode="$1" corner="$2"
+  local mode="$1" corner="$2" named
+  named=$(spef_corner "$corner")
   FLAT_MODE="$mode" FLAT_CORNER="$corner" FLAT_TOP_NETLIST="$top_netlist" FLAT_SLICE_NETLIST="$slice_netlist" \
-    FLAT_TOP_SPEF="${top_spef//CORNER/$corner}" FLAT_SLICE_SPEF="${slice_spef//CORNER/$corner}" \
+    FLAT_TOP_SPEF="${top_spef//CORNER/$named}" FLAT_SLICE_SPEF="${slice_spef//CORNER/$named}" \
     FLAT_RESULT="$out/$mode.$corner.table" \
     timeout "$timeout_s" sta -no_splash -threads "$threads" -exit scripts/flat_timing.tcl \
     > "$out/$mode.$corner.log" 2>&1
