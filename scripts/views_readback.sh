@@ -46,10 +46,14 @@ status=$?
 [ $status -eq 0 ] || { tail -n 5 "$log"; fail "openroad exited with $status, see $log"; }
 
 # Fail on any warning or error in the log
-# Two notes come from the kit's own Liberty files and carry no finding about the views:
+# Two notes come from the kit's own Liberty files and one from the clocks, and none of them is a
+# finding about the views:
 #   STA-1212  a timing group from an output port in the kit's cell Liberty
 #   STA-1140  a library read twice, the kit's typical register file view named at each corner
-unexpected=$(grep -E '\[(WARNING|ERROR|CRITICAL)' "$log" | grep -vE '\[WARNING STA-(1212|1140)\]')
+#   STA-1010  no common period of clk (1.111 ns) and pclk (10 ns); the two are asynchronous, and
+#             every path between them carries a set_max_delay bound and no hold check (func.sdc,
+#             which iso.sdc reads; in shift both clocks are 10 ns)
+unexpected=$(grep -E '\[(WARNING|ERROR|CRITICAL)' "$log" | grep -vE '\[WARNING STA-(1212|1140|1010)\]')
 if [ -n "$unexpected" ]; then
   echo "$unexpected" | sort | uniq -c | sort -rn | head -n 20
   fail "$(echo "$unexpected" | wc -l) warnings or errors in $log"
