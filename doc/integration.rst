@@ -12,13 +12,12 @@ west edge. The ports and registers are specified in *Vinca-RSM Interface*, and t
 
 The design is not signed off. Its open items stand in ``signoff/pending``, and the README gives
 the targets against the measured results. The slice is routed on its 139.104 x 115.56 µm
-outline, which gives a block of about 3:1, and passes its whole sign-off run (run records
-*Slice, reshaped for the 3:1 block* and *Slice, rebuilt a third time from an empty build folder,
-and its views committed*). The top has been routed on that slice (*Top, routed on the 3:1 outline
-with the clock repair*), but it has had no sign-off run on this outline. The top's sign-off
-figures below therefore come from a run on the earlier outline (slice 126.468 x 126.9 µm, block
-524.448 x 203.31 µm) and name that run by its record title or its row in the runs table. Figures
-for the block's new outline that were computed from the flow's scripts say so.
+outline, which gives a block of about 3:1, and passes its whole sign-off run (run record *Whole
+sign-off runs with the power vias in place and the removal step*). The top is the one routed with
+the legal slice trunk (*Top, the legal slice trunk routed in detail*), finished with its macro
+power vias in place and the removal step in ``shift``, and its whole sign-off run in the same
+record ends SIGNOFF OPEN. The figures below come from that record unless they name another run.
+Figures that were computed from the flow's scripts say so.
 
 
 Outline and orientation
@@ -150,33 +149,27 @@ total    3.0%                 2.4%            16.8 mV
 The peak is the full-rate push phase of the testbench run ``workload``, from 5472.8 to
 6272.7 ns, in which every port pushes each cycle (8.000 operations a cycle) and AXI writes one
 beat a cycle. Over it, sign-off measured 32.6 mW for the slice on the current outline (*Slice,
-reshaped for the 3:1 block*). The top has not been measured over it. Over the earlier window,
-the spill-saturated phase at 6.3 operations a cycle, the top's run on the earlier outline
-measured 64.3 mW (*Top, whole sign-off run on the ECO database*). Sign-off takes the SRAM power
-as an estimate from an abstract model,
-2.0 mW for each ``fakeram_256x64`` (8.0 mW a slice) and 1.5 mW for each ``fakeregfile_64x64``
-(12.0 mW in the top).
+reshaped for the 3:1 block*) and 197.1 mW for the top with its four slices (*Whole sign-off runs
+with the power vias in place and the removal step*). Sign-off takes the SRAM power as an
+estimate from an abstract model, 2.0 mW for each ``fakeram_256x64`` (8.0 mW a slice) and 1.5 mW
+for each ``fakeregfile_64x64`` (12.0 mW in the top).
 
-The slice figures below come from *Slice, IR at each slice's bump offset*, on the current
-outline, and give the worst of the four offsets. The top's come from *Top, whole sign-off run on
-the ECO database*, on the earlier outline, and the PSM estimate on the placed top with the grid
-of 2f082ba from *Top, clock balance, port buffers, power vias and the strip grid*.
+The slice figures below come from *Slice, IR at each slice's bump offset* and give the worst of
+the four offsets. The top's come from *Whole sign-off runs with the power vias in place and the
+removal step*.
 
-============ ============ ========================== ===========================
-Rail         Level        At peak                    PSM estimate (placed top)
-============ ============ ========================== ===========================
-VDD (VDD_RT) slice        0.292% (current outline)
-VSS          slice        0.317% (current outline)
-VDD_RT       top          within 1.92% (earlier)
-VDD_AON      top          **2.997%** (21.0 mV,       1.82%
-                          earlier)
-VSS          top          **2.674%** (18.7 mV,       1.61%
-                          earlier)
-============ ============ ========================== ===========================
+============ ============ ====================================================
+Rail         Level        At peak
+============ ============ ====================================================
+VDD (VDD_RT) slice        0.292%
+VSS          slice        0.317%
+VDD_RT       top          0.846% (5.92 mV, at ``u_slice3``)
+VDD_AON      top          1.918% (13.43 mV, at ``u_write_queue.gen_macro[1]``)
+VSS          top          1.743% (12.2 mV, in the strip)
+============ ============ ====================================================
 
-The top's VDD_AON and VSS drops are open in ``signoff/pending``. The PSM figures spread 30 mW of
-cells by area and take 32 mW a slice and 1.5 mW a register file, and they are not sign-off
-figures. The top's drop has not been measured on the current outline.
+Every rail is within its level's limit. The top's VDD_AON drop, at the write queue's register
+file, is within 0.01 mV of its 13.44 mV.
 
 
 Power domains and sequence
@@ -192,13 +185,11 @@ PDK has no isolation cells, so the UPF points its isolation strategy at these ga
 ports carry no clamp, because their driver and receiver, the traversal pipeline, must be on VDD_RT
 too. While VDD_RT is off the traversal outputs are unknown, and every always-on output stays
 known. The power state table has two states, ``run`` (both rails on) and ``slices_off`` (VDD_RT
-off). The clamp netlist check passes on the routed top's final netlist (*Top, first routed
-database*), and the four-state power-cycle simulation passes on the RTL (``make power-cycle``, at
-cad0be6). You can run the same simulation on netlists with ``make power-cycle-netlist``. On the
-top's synthesized netlist with the slice's final netlist it passes in about 7 minutes (*Slice,
-rebuilt from an empty build folder*). It has not yet run on the top's final netlist. In that mode
-``scan_out`` is judged only while VDD_RT is off, because the last flop of each scan chain shows
-on it in functional mode and has no reset.
+off). The clamp netlist check passes on the top's final netlist, and the four-state power-cycle
+simulation passes on the RTL (``make power-cycle``) and on the final netlists of both levels
+(``make power-cycle-netlist``, about 7 minutes), both in *Whole sign-off runs with the power vias
+in place and the removal step*. On netlists ``scan_out`` is judged only while VDD_RT is off,
+because the last flop of each scan chain shows on it in functional mode and has no reset.
 
 The power controller and the sequencer use a four-phase handshake on ``pclk``. The controller
 raises ``pwr_off_req``, waits for ``pwr_off_ack`` and then turns VDD_RT off. To power up, it
@@ -289,31 +280,25 @@ Clock    Pin                ``func``,   ``shift`` Reaches
 
 Each slice clock gate is fed from the ``clk`` port through a trunk of its own, so that the slice's
 ``clk`` pin is reached ahead of the top's link registers by the slice's own insertion delay. The
-figures below are the latest in the run records, and only the first row comes from the current
-outline. The other slice rows are the midpoint of the earliest and latest clock tree path of its timing model. The top's
-are arrivals from its clock pins after the clock tree stage, on placement parasitics.
+figures below are clock arrivals in ``func`` on the final databases with their extracted wires.
+The slice's row is the mean register arrival from its own ``clk`` pin in its sign-off run
+(*Slice, reshaped for the 3:1 block*); the top's rows come from ``make top-clock-report`` on the
+top of *Whole sign-off runs with the power vias in place and the removal step*, counted from the
+top's clock pins, at SS and FF (TT in that record's log).
 
-=========================== ============== ============== ==========================================
-Point                       SS (ps)        FF (ps)        Run
-=========================== ============== ============== ==========================================
-slice, routed, 3:1 outline  280.8          160.5          *Slice, reshaped for the 3:1 block*
-                                                          (mean register arrival from the
-                                                          ``clk`` pin, sign-off; 203.9 at TT)
-slice, routed               261            not recorded   *Top, trial build to global route*,
-                                                          section On the routed slice's views
-                                                          (slice of c713bae)
-slice, clock tree stage     193.0 (160.3   about 110      *Top, trial build to global route*
-                            to 225.8)
-top, port registers (mean)  512.0          not recorded   *Top, trial build to global route*,
-                                                          section On the routed slice's views
-                                                          (620 registers, 4df5151)
-top, slice ``clk`` pins     225.8 to 262.0 not recorded   as above
-top, link registers         477.7 to 490.3 not recorded   as above
-top, chain 18 on ``pclk``   not recorded   50.1 to 124.0  *Top, strip grid, scan links and the
-                                                          slice clock trunk* (2fa4128)
-=========================== ============== ============== ==========================================
-
-The top has no insertion delay measured on a routed database of the current outline.
+=============================== ============== ============== ==============================
+Point                           SS (ps)        FF (ps)        Note
+=============================== ============== ============== ==============================
+slice, its registers from its   280.8          160.5          203.9 at TT
+``clk`` pin
+top, slice ``clk`` pins         330.3 to 335.9 176.2 to 179.8
+top, registers in the slices    584.2 to 589.8 325.4 to 329.0 through the slice models
+top, link registers             576.3 to 605.9 288.1 to 300.9 837 to 844 a slice
+top, port registers on ``clk``  594.9          298.7          mean of 624; -17.7 to +47.6
+                                                              about it at SS
+top, port registers on ``pclk`` 211.2          104.6          mean of 163
+top, all registers              205.1 to 667.0 100.8 to 334.5 8,683 registers
+=============================== ============== ============== ==============================
 
 The port budgets count from the mean clock arrival at the block's port registers, not from the
 ``clk`` pin. You therefore clock the traversal pipeline's and the L1's interface registers at that
@@ -321,9 +306,8 @@ mean arrival. The block's constraints already hold 30 ps of setup and 8 ps of ho
 and any skew that you add between your registers and that mean comes out of your own share of the
 budget on setup (450 ps or 610 ps), and out of your clock-to-output on hold, because the minimum
 delays are 0. Sign-off also holds every port register within 55.6 ps (5% of the period) of the
-mean at every corner. That check is still open in ``signoff/pending``. The routed top of 2fa4128
-had port registers up to 168 ps from the mean at SS (*Top, whole sign-off run on the ECO
-database*), and the latest tree stage had 59.2 ps (*Top, trial build to global route*).
+mean at every corner, and the top's port registers pass it in every mode (at most 47.6 ps at SS
+in ``func``).
 
 
 Timing constraints
@@ -424,14 +408,14 @@ Chains      Ports                                   Clock                    Flo
 =========== ======================================= ======================== ============== =======
 slice S     ``scan_in[4S+k]``, ``scan_out[4S+k]``   gated ``clk`` of slice S 1,819 to 1,820 PD_RT
             for chain k (0 to 3)                                             a chain
-top 16, 17  ``scan_in[17:16]``, ``scan_out[17:16]`` ``clk``                  4,185 each     PD_AON
+top 16, 17  ``scan_in[17:16]``, ``scan_out[17:16]`` ``clk``                  4,180, 4,179   PD_AON
 top 18      ``scan_in[18]``, ``scan_out[18]``       ``pclk``                 288            PD_AON
 =========== ======================================= ======================== ============== =======
 
-The slice lengths come from *Slice, rebuilt from the synthesis that keeps memory words and read
-registers* (c713bae) and the top's from *Top, strip grid, scan links and the slice clock trunk*
-(2fa4128). Neither is measured on the current outline. The scan shift simulation passed through
-every chain of both final netlists of those runs.
+The lengths are read from the final databases of *Whole sign-off runs with the power vias in
+place and the removal step* (``scripts/check_scan.tcl``: 7,279 of 7,279 flops a slice and 8,647
+of 8,647 in the top on chains). The scan shift simulation passed through every chain of both
+final netlists in the same record (4 chains of the slice, 19 of the top with its slices).
 
 Shift runs with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. ``scan_en`` is also
 the test enable of every clock gate, the slice clock gates included. The ``shift`` constraints
@@ -464,20 +448,31 @@ UPF                                                  ``build/views/upf/rsm.upf``
 ============= ====================================== ======================================
 
 The Liberty models are written with the ``func`` constraints and scan idle, so you time ``iso``
-and ``shift`` on the netlist with its SPEF and the SDC of that mode. ``make views`` has not been
-run on the current outline, and no view of it exists yet.
+and ``shift`` on the netlist with its SPEF and the SDC of that mode. ``make views-readback`` does
+that as you would: it loads the top's netlist with the slice's LEF and Liberty, the SPEF and each
+mode's SDC, at SS and FF, and fails on any unmatched object, warning or error. On the views of
+*Whole sign-off runs with the power vias in place and the removal step* it links 44,724
+instances and 4 slices in every mode, with setup +1.6 ps (``func``), +0.7 ps (``iso``) and
++527.8 ps (``shift``) at SS and hold +5.5 ps (``func``) at FF.
 
 What was not checked
 --------------------
 
-* The top is not signed off. Its last whole sign-off run (*Top, whole sign-off run on the ECO
-  database*, earlier outline) ended SIGNOFF FAIL, and what is open stands in
-  ``signoff/pending``. On the current outline the top has been routed but has had no sign-off
-  run, so its timing, power, IR drop, DRC and insertion delay there are not measured.
+* The top is not signed off. Its whole sign-off run (*Whole sign-off runs with the power vias in
+  place and the removal step*) ends SIGNOFF OPEN, and what is open stands in ``signoff/pending``:
+  100 M4.S.2 markers (40 nm) in the drc check's 232 of 1,160 windows, where signal wires on M4
+  end 36 nm from the SRAM bank pins' covers inside the slices; VDD_AON at 1.9229% (13.46 mV)
+  against 1.92%, at a register file; one link register clock pin at 61.4 ps of slew at TT
+  against 60 ps; and 26 test-port pins over 320 ps of slew at SS. Setup, hold and removal are
+  met in every mode at every corner, and lvs passes.
 * The slice is signed off on the current outline, with the figures of its run records.
 * The SRAM banks and register files have no layout in the PDK, so the GDS holds no shapes for them,
   and sign-off draws their pins from the LEF.
 * Estimates, because they rest on the typical-only SRAM and register file views or on an
   abstract model: every timing figure through the macros and their hold at FF, the Liberty models
   of both levels at every corner, and the macro power used for IR drop.
-* Flat timing across both levels has not given a result on a routed top yet.
+* Flat timing across both levels (``scripts/flat_timing.sh --from signoff``, on the sign-off
+  netlists and parasitics of both levels in the same record): hold is met in every mode at SS
+  and FF (+1.6 ps at FF) and ``shift`` is met, but setup at SS misses by 38.8 ps in ``func`` and
+  40.4 ps in ``iso``, on paths that enter the slices and end at their response queues, where
+  the slice alone keeps +4.1 ps. If you time the block flat, expect those paths.

@@ -433,3 +433,22 @@ of each run is in ``runs/records``, under the title given here.
      - 0
      - 0 router violations after 8 passes; drc check not run
      - 110,298 die
+   * - Top, whole sign-off run on the legal slice trunk
+     - top, whole sign-off run with ``--record`` (SIGNOFF FAIL)
+     - 44,712
+     - +0.7 (sign-off, iso, SS)
+     - 0.0
+     - +5.5 (sign-off, FF); removal in shift -30.7 (SS)
+     - 0
+     - 646 M4.AUX.3 and 100 M4.S.2 markers in 232 of 1,160 windows
+     - 110,298 die
+   * - Whole sign-off runs with the power vias in place and the removal step
+     - slice final stage and sign-off (SIGNOFF PASS); top final stage and whole sign-off run
+       (SIGNOFF OPEN)
+     - 45,943 and 44,712
+     - slice +4.1; top +0.7 (iso) (sign-off, SS)
+     - 0.0
+     - slice +1.6; top +5.5 (sign-off, FF); removal in shift +4.2 (SS)
+     - 0
+     - slice pass; top 100 M4.S.2 markers in 232 of 1,160 windows
+     - 110,298 die
