@@ -53,9 +53,10 @@ south edge.
 Pins
 ====
 
-Every signal pin is a 0.024 x 0.192 µm rectangle on the die edge. The positions below were
-computed from ``flow/rsm_top/ports.tcl`` and ``flow/rsm_slice/pins.tcl`` for the current outline.
-They have not yet been seen on a placed top.
+Every signal pin is a 0.024 x 0.192 µm rectangle on the die edge, 0.024 µm along the edge. The
+positions below are those of the top's LEF that ``make views`` wrote from the final database of
+record *Whole sign-off runs with the power vias in place and the removal step*; they are pin
+centres.
 
 ======== ================================================== ===== ===== ============ ===============================
 Edge     Ports                                              Count Layer Pitch        Position (µm)
@@ -164,12 +165,12 @@ Rail         Level        At peak
 VDD (VDD_RT) slice        0.292%
 VSS          slice        0.317%
 VDD_RT       top          0.846% (5.92 mV, at ``u_slice3``)
-VDD_AON      top          1.918% (13.43 mV, at ``u_write_queue.gen_macro[1]``)
+VDD_AON      top          1.9229% (13.46 mV, at ``u_write_queue.gen_macro[1]``)
 VSS          top          1.743% (12.2 mV, in the strip)
 ============ ============ ====================================================
 
-Every rail is within its level's limit. The top's VDD_AON drop, at the write queue's register
-file, is within 0.01 mV of its 13.44 mV.
+VDD_RT and VSS are within the top's limit, and VDD_AON misses it by 0.02 mV and is open in
+``signoff/pending``.
 
 
 Power domains and sequence

@@ -22,7 +22,9 @@ The design is **not signed off**. The slice passes its whole sign-off run. The t
 sign-off run ends SIGNOFF OPEN (record *Whole sign-off runs with the power vias in place and the
 removal step*, flow of 47546f1): setup, hold and removal are met in every mode at every corner,
 and its misses (drc, VDD_AON drop, one clock pin's slew, test-port slew) are listed in
-`signoff/pending` and under *What is closed and what is open*. The figures of this README come
+`signoff/pending` and under *What is closed and what is open*, as is the one miss of the
+project's own checks: flat timing across both levels misses setup at SS (-38.8 ps in `func`,
+-40.4 ps in `iso`). The figures of this README come
 from that record unless a row names another run. Each figure names its run (records in `runs/records`, table in `runs/runs.rst`, sign-off
 figures in `runs/signoff.csv`).
 
@@ -50,7 +52,7 @@ while it builds the slice, then checks that the slice build wrote the same files
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +4.1 ps; top +0.7 ps in `iso`, +1.6 ps in `func`, every mode met | sign-off of both levels, record *Whole sign-off runs with the power vias in place and the removal step* (47546f1) |
+| Clock at SS with OCV | 1.111 ns, setup slack >= 0 | slice +4.1 ps; top +0.7 ps in `iso`, +1.6 ps in `func`, every mode met; flat across both levels -38.8 ps in `func` and -40.4 ps in `iso`, open | sign-off of both levels, record *Whole sign-off runs with the power vias in place and the removal step* (47546f1) |
 | Hold at FF | >= 0 | slice +1.6 ps; top +5.5 ps in `func` and `shift`, +7.6 ps in `iso`; top removal in `shift` +4.2 ps at SS | as above |
 | Outline | about 3:1; slice at most 16,200 µm², top at most 111,000 µm² | slice 139.104 x 115.56 µm = 16,075 µm²; block 574.56 x 191.97 µm = 110,298 µm², 2.99:1 | sign-off goals (a912598); `scripts/check_floorplan.tcl` |
 | Slice utilization | 56% | 55.6% routed (61.3% cells and macros over the core) | `scripts/check_floorplan.tcl` (a912598) |
