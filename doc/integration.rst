@@ -475,5 +475,8 @@ What was not checked
 * Flat timing across both levels (``scripts/flat_timing.sh --from signoff``, on the sign-off
   netlists and parasitics of both levels in the same record): hold is met in every mode at SS
   and FF (+1.6 ps at FF) and ``shift`` is met, but setup at SS misses by 38.8 ps in ``func`` and
-  40.4 ps in ``iso``, on paths that enter the slices and end at their response queues, where
-  the slice alone keeps +4.1 ps. If you time the block flat, expect those paths.
+  40.4 ps in ``iso``. 12 ps of it comes from the script taking its port budgets over the
+  slices' registers too, which the top's sign-off leaves out; the rest lies on the paths from the
+  eight ``trvS_rspP_ready`` inputs into the slices' response queues, where the slice's model,
+  taken with no transition at its inputs, reads setup 54 ps better than the two levels together.
+  If you time the block flat, expect those paths.

@@ -100,8 +100,10 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
 * DRC at the top: 100 M4.S.2 markers (40 nm) in 232 of 1,160 windows, where a signal wire on M4
   ends 36 nm from the end of an SRAM bank pin's cover inside a slice. The router's rules allow
   that spacing to a wide shape and the deck does not, and the slice's own runs draw no window
-  over its banks. The mend is a keep-out for the router at the cover ends, through both levels'
-  routing again.
+  over its banks. Shortening the covers at those ends was tried on the slice and fails its own
+  sign-off, which draws the banks' LEF pins and judges the bend that each pin then makes out of
+  its cover (M4.AUX.3), so the mend is on the wire's side: a keep-out for the router at the cover
+  ends, through both levels' routing again.
 * IR drop on VDD_AON at the top: 1.9229% (13.46 mV) against 1.92%, at a write queue register
   file. The grid there was designed to the limit; 1.9183% before the power vias were put back in
   place.
@@ -112,8 +114,14 @@ Open, each listed in `signoff/pending` where a sign-off check measures it:
   placement of those buffers at their pins.
 * Flat timing across both levels (`scripts/flat_timing.sh --from signoff`): hold is met in every
   mode (+1.6 ps at FF) and `shift` is met, but setup at SS misses by 38.8 ps in `func` and
-  40.4 ps in `iso`, on paths into the slices' response queues where the slice alone keeps
-  +4.1 ps. That is a finding for the margin the slice keeps against its input budget.
+  40.4 ps in `iso`. The paths were read, and the miss has two parts. The script takes each port
+  budget from the mean clock arrival over every register, the slices' included, while the top's
+  sign-off leaves the slices and register files out; at SS that moves the budgets 12 ps later, and
+  `m_axi_wready` into the write data registers, a path inside the top, reads -10.6 ps flat
+  against +1.6 ps in sign-off. The rest lies behind the eight `trvS_rspP_ready` inputs, in the
+  slices' response queues: the slice's timing model gives each input one setup figure taken with
+  no transition at the pin, and at the 118 ps edge of the top's delay cell there the two levels
+  together are 54 ps slower than the model (-26.6 ps once the budgets match).
 * The clean-checkout `make signoff` has not run from end to end: the slice's part takes about
   three hours and the top's detailed route 3.5 hours, so it is longer than a working session.
 * Three surviving slice mutants, argued equivalent in use (record *Slice, the three surviving
